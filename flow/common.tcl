@@ -112,6 +112,15 @@ proc load_stage {previous} {
     set_flow_dont_use
 }
 
+# The func SDC holds scan_en at 0, and repair leaves a constant net alone.
+# Freed, the enable gets its buffer tree and the shift paths from SI to Q
+# get hold repair, while sign-off still holds it by mode. The tester
+# settles scan_en well inside one scan_clk period, and 2 ns bound it.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en]
+}
+
 proc save_stage {name} {
     global build
     write_db $build/$name.odb.tmp

@@ -336,10 +336,20 @@ foreach clock {clk_f clk_h clk_q} {
 # The clk_h and clk_q targets lie 70 ps after clk_f's, so registers on a
 # crossing are pulled together. Where a pair would end more than
 # crossing_goal apart at the target means, the clk_f register is delayed by
-# a buffer of its own unless it is on a port path, and after that the clk_h
-# or clk_q register is fed one level higher.
-set crossing_goal 55.0
-array set targets $clock_report::targets
+# a buffer of its own, twice at most. Feeding the clk_h and clk_q registers
+# from a level higher was tried as well; the extra loads on the upper nets
+# slowed their other branches, and clk_h spread over 100 ps.
+
+# The placement estimate on M5 reads the trees later than extraction of the
+# routed database. On the routing trial (run route-t1 in runs/runs.rst) the
+# same final database read 370 against 339 ps on clk_f, 468 against 433 on
+# clk_h and 468 against 441 on clk_q, and a crossing pair 96 against 91 ps.
+# The trees are therefore built to estimated means that land near the
+# targets once routed, and the crossing goal and skew limit are scaled
+# alike.
+set routed_ratio  0.905
+set crossing_goal [expr {55.0 / $routed_ratio}]
+array set targets {clk_f 387 clk_h 464 clk_q 447}
 
 proc predicted_latency {sinks means instance} {
     global targets
@@ -355,8 +365,11 @@ proc domain_means {sinks} {
     return $means
 }
 
-# Registers on port paths must stay near their domain's mean, so they are
-# never the ones delayed
+# A clk_f register is delayed only while it stays within late_window of the
+# domain's mean, and one on a port path within port_window, because sign-off
+# holds port registers to 5% of the period around the mean.
+set late_window 45.0
+set port_window 30.0
 set port_registers {}
 foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
         -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {
@@ -368,9 +381,9 @@ foreach end [find_timing_paths -to [all_outputs] -path_delay max \
 }
 puts "FLOW: [dict size $port_registers] registers on port paths"
 
-# Sinks to shift: instances on the early or the late side of wide pairs
-proc wide_pair_sinks {sinks side} {
-    global crossing_goal targets port_registers
+# clk_f registers of pairs wider than the goal that may still be delayed
+proc wide_pair_sinks {sinks} {
+    global crossing_goal targets port_registers stage_delay port_window late_window
     set means [domain_means $sinks]
     set found {}
     foreach pair {{clk_f clk_h} {clk_f clk_q}} {
@@ -383,8 +396,9 @@ proc wide_pair_sinks {sinks side} {
                 }
                 set gap [expr {[predicted_latency $sinks $means $late] - [predicted_latency $sinks $means $early]}]
                 if {$gap <= $crossing_goal} continue
-                if {$side eq "early" && [dict exists $port_registers $early]} continue
-                dict set found [set $side] 1
+                set window [expr {[dict exists $port_registers $early] ? $port_window : $late_window}]
+                if {[clock_report::sink_latency $sinks $early] + $stage_delay - [dict get $means clk_f] > $window} continue
+                dict set found $early 1
             }
         }
     }
@@ -392,7 +406,7 @@ proc wide_pair_sinks {sinks side} {
 }
 
 # The clock pin of a sink instance
-proc sink_clock_iterms {sinks instance} {
+proc sink_clock_iterm {sinks instance} {
     foreach kind {registers macros} {
         if {[dict exists $sinks $kind $instance]} {
             return [sta::sta_to_db_pin [sta::find_pin [lindex [dict get $sinks $kind $instance] 0]]]
@@ -401,36 +415,15 @@ proc sink_clock_iterms {sinks instance} {
     error "$instance is no clock sink"
 }
 
-# Shifts a group of sinks on one net a level earlier: the net's own buffer
-# is fed from two levels up when the group is the whole net, else a new
-# buffer there drives the group
-proc advance_sinks {net iterms} {
-    set loads 0
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-    set feed [ancestor_net $net 2]
-    if {$feed eq $net} return
-    if {$loads == [llength $iterms] && [parent_net [parent_net $net]] ne "NULL"} {
-        foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                $iterm disconnect
-                $iterm connect $feed
-            }
-        }
-    } else {
-        add_clock_buffer BUFx4_ASAP7_75t_L $feed $iterms {*}[centroid $iterms] crossing_early
-    }
-}
-
-# A few rounds, since a shift changes the means that the gaps count from.
-# Each clk_f register is delayed once at most.
+# A few rounds, since each shift moves the means that the gaps count from
 set delayed_registers {}
 for {set round 1} {$round <= 3} {incr round} {
     set sinks [update_clock_timing]
     set groups {}
-    foreach instance [wide_pair_sinks $sinks early] {
-        if {[dict exists $delayed_registers $instance]} continue
-        dict set delayed_registers $instance 1
-        set iterm [sink_clock_iterms $sinks $instance]
+    foreach instance [wide_pair_sinks $sinks] {
+        if {[dict exists $delayed_registers $instance] && [dict get $delayed_registers $instance] >= 2} continue
+        dict incr delayed_registers $instance
+        set iterm [sink_clock_iterm $sinks $instance]
         dict lappend groups [[$iterm getNet] getName] $iterm
     }
     set delayed 0
@@ -438,20 +431,8 @@ for {set round 1} {$round <= 3} {incr round} {
         add_clock_buffer BUFx4_ASAP7_75t_L [$block findNet $net_name] $iterms {*}[centroid $iterms] crossing_late
         incr delayed [llength $iterms]
     }
-
-    set sinks [update_clock_timing]
-    set groups {}
-    foreach instance [wide_pair_sinks $sinks late] {
-        set iterm [sink_clock_iterms $sinks $instance]
-        dict lappend groups [[$iterm getNet] getName] $iterm
-    }
-    set advanced 0
-    dict for {net_name iterms} $groups {
-        advance_sinks [$block findNet $net_name] $iterms
-        incr advanced [llength $iterms]
-    }
-    puts "FLOW: crossing round $round: $delayed clk_f registers delayed, $advanced clk_h and clk_q sinks advanced"
-    if {!$delayed && !$advanced} break
+    puts "FLOW: crossing round $round: $delayed clk_f registers delayed on [dict size $groups] nets"
+    if {!$delayed} break
 }
 
 # ============================================================================
@@ -522,8 +503,9 @@ foreach clock {clk_f clk_h clk_q} {
 
 # Nets that feed other clock buffers are routed at double spacing. The
 # kit's width tables allow no width between the minimum and five times it
-# (0.024 and 0.120 um on M4 and M5), and trunks at double width left about
-# a thousand RECTONLY markers on M4 and M5 that the router never cleared.
+# (0.024 and 0.120 um on M4 and M5), and trunks at double width drew about
+# a thousand RECTONLY markers on M4 and M5 that stayed through the router's
+# iterations while the others fell.
 create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks 0
@@ -548,6 +530,10 @@ global_connect
 detailed_placement
 if {[catch {check_placement -verbose} message]} { flow_fail "placement is not legal: $message" }
 
+# Judged against the targets and skew limit as built; the routed database is
+# judged against the real ones by the clock report
+set clock_report::targets [array get targets]
+set clock_report::skew_limit [expr {int(round($clock_report::skew_limit / $routed_ratio))}]
 set sinks [update_clock_timing]
 lassign [clock_report::judge $sinks slow] lines misses
 set report [open $build/reports/cts.clock.txt w]

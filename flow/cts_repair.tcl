@@ -16,6 +16,7 @@ estimate_parasitics -placement
 # delays count from the register nearest each clock's mean arrival.
 set ::clock_tree_built 1
 read_constraints $func_sdc
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_report::slack_summary cts_repair.before {slow fast}

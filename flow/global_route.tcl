@@ -6,7 +6,8 @@ source flow/common.tcl
 set clock_report_procs_only 1
 source scripts/clock_report.tcl
 set ::clock_tree_built 1
-load_stage cts_repair
+load_stage shift_repair
+free_scan_enable
 
 # ============================================================================
 # Layers

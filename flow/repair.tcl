@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 load_stage scan_stitch
+free_scan_enable
 estimate_parasitics -placement
 
 # ============================================================================
@@ -12,10 +13,11 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# buffer_ports skips inputs under case analysis, which scan_mode and
-# scan_en are in func; both switch in test, so they get a buffer too.
+# buffer_ports skips inputs under case analysis, which scan_mode, scan_en
+# and scan_clk are in func. All three switch in test, so they get a buffer
+# too.
 set block [ord::get_db_block]
-foreach port {scan_mode scan_en} {
+foreach port {scan_mode scan_en scan_clk} {
     set net [[$block findBTerm $port] getNet]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name ${port}_port_buffer
 }

@@ -6,13 +6,14 @@
 # Stages after placement
 # ============================================================================
 
-ROUTE_STAGES := cts cts_repair global_route detail_route
+ROUTE_STAGES := cts cts_repair shift_repair global_route detail_route
 CLOCK_REPORT := scripts/clock_report.tcl
 
 # Made by the pattern rule of the placement stages
 $(FLOW_BUILD)/cts.odb:          $(FLOW_BUILD)/detail_place.odb $(CLOCK_REPORT)
 $(FLOW_BUILD)/cts_repair.odb:   $(FLOW_BUILD)/cts.odb $(CLOCK_REPORT)
-$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts_repair.odb $(CLOCK_REPORT)
+$(FLOW_BUILD)/shift_repair.odb: $(FLOW_BUILD)/cts_repair.odb constraints/shift.sdc $(CLOCK_REPORT)
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/shift_repair.odb $(CLOCK_REPORT)
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb
 
 .PHONY: $(ROUTE_STAGES) finish gds flow-route clock-report clock-report-fails

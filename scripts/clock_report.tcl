@@ -304,7 +304,12 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef -corner $corner $::env(CLOCK_SPEF)
     set parasitics "SPEF $::env(CLOCK_SPEF)"
 } elseif {$routed} {
+    # The extracted values reach the timer only through a SPEF
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    close [file tempfile spef_file .spef]
+    write_spef $spef_file
+    read_spef -corner $corner $spef_file
+    file delete $spef_file
     set parasitics "extracted"
 } else {
     estimate_parasitics -placement
