@@ -85,6 +85,22 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
 # ============================================================================
+# Netlist structure
+# ============================================================================
+
+# The slave answers OKAY or SLVERR only, so the low response bit is 0
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY (00) or SLVERR (10), never EXOKAY or DECERR"
+
+# Registers are 32-bit words on word addresses
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within the word is ignored"
+
+# ============================================================================
 # Clock-domain crossings
 # ============================================================================
 
