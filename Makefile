@@ -107,8 +107,10 @@ flow-early: $(FLOW_BUILD)/$(EARLY_STAGE).odb
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
-# Clock tree, routing and the final views
+# Clock tree, routing, scan flush and the hand-off views
 include flow/route.mk
+include flow/scan.mk
+include flow/views.mk
 
 # ============================================================================
 # Function: bench, mutants, vectors and the four-state check
@@ -160,12 +162,36 @@ layout-image: $(FLOW_BUILD)/$(LAYOUT_STAGE).def
 	klayout -zz -r scripts/layout_image.py -rd layout=$< -rd out=runs/layout.png
 
 # ============================================================================
+# Sign-off: the flow to GDS, the views, sign-off and the own checks
+# ============================================================================
+
+SIGNOFF_OUT    ?= build/signoff/dpd
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff signoff-run own-checks
+
+signoff-run: $(FLOW_BUILD)/final.gds
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	    2>&1 | tee $(FLOW_BUILD)/logs/signoff.log
+	grep -q "^SIGNOFF PASS" $(FLOW_BUILD)/logs/signoff.log
+
+# Own checks of what sign-off does not measure, each with its bad input
+OWN_CHECKS := flow-check flow-check-case clock-report clock-report-fails vt-check vt-check-fails \
+              scan-flush scan-flush-fails xprop xprop-fault
+
+own-checks:
+	scripts/run_checks.sh $(OWN_CHECKS)
+
+signoff:
+	scripts/run_checks.sh flow-route views signoff-run $(OWN_CHECKS)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
-# Function checks with mutants, the own checks, then the flow through
-# detailed placement with its checks and sign-off's early run
-CI_CHECKS := function vectors-check xprop xprop-fault flow-place flow-check-case flow-stage-faults flow-early
+# Function checks with mutants and coverage, the own checks, then the flow
+# through detailed placement with its checks and sign-off's early run
+CI_CHECKS := function coverage vectors-check xprop xprop-fault flow-place flow-check-case flow-stage-faults flow-early
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS)

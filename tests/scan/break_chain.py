@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# break_chain.py : writes a netlist with one broken scan chain
+# ----------------------------------------------------------------------------
+
+import argparse
+import pathlib
+import re
+import sys
+
+SCAN_FLOP = re.compile(r"^\s*SDF\w+\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN       = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)\s*\)")
+FIRST     = re.compile(r"^chain\s+(\d+)\s+clock\s+\S+\s+length\s+(\d+)\s+first\s+(\S+)\s")
+
+
+def scan_flops(text):
+    flops = {}
+    for match in SCAN_FLOP.finditer(text):
+        name = match.group(1).lstrip("\\")
+        pins = {}
+        for pin in PIN.finditer(match.group(2)):
+            start = match.start(2) + pin.start(2)
+            pins[pin.group(1)] = (pin.group(2), start, start + len(pin.group(2)))
+        flops[name] = pins
+    if not flops:
+        sys.exit("no scan flops in the netlist")
+    return flops
+
+
+def reconnect(text, changes):
+    # last span first, so that the earlier offsets stay valid
+    for (net, start, end) in sorted(changes, key=lambda change: change[1], reverse=True):
+        if net.startswith("\\") and text[end] != " ":
+            net += " "
+        text = text[:start] + net + text[end:]
+    return text
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+# Take SI of a flop from the flop two places up, so the flop between drops
+# out of the chain and the chain is one shorter.
+def skip_flop(text, flops, chains):
+    driver = {pins["QN"][0]: name for name, pins in flops.items() if "QN" in pins}
+    for name, pins in flops.items():
+        if "SI" not in pins:
+            continue
+        middle = driver.get(pins["SI"][0])
+        if middle is None or middle == name:
+            continue
+        upstream = driver.get(flops[middle].get("SI", ("",))[0])
+        if upstream is None or upstream in (name, middle):
+            continue
+        print(f"skip: {name} takes SI from {upstream}, {middle} leaves its chain")
+        _, start, end = pins["SI"]
+        return reconnect(text, [(flops[upstream]["QN"][0], start, end)])
+    sys.exit("no three scan flops in a row without a buffer between them")
+
+
+# Swap the scan inputs of the first flops of two chains, of one length where
+# the report has such a pair. Only the pattern then tells the chains apart,
+# as lengths and polarity still agree.
+def cross_chains(text, flops, chains):
+    by_length = {}
+    for index, length, first in chains:
+        by_length.setdefault(length, []).append((index, first))
+    pairs = [members for members in by_length.values() if len(members) > 1]
+    if pairs:
+        (index_a, first_a), (index_b, first_b) = pairs[0][:2]
+    elif len(chains) > 1:
+        (index_a, _, first_a), (index_b, _, first_b) = chains[:2]
+    else:
+        sys.exit("the report lists fewer than two chains")
+    si_a = flops[first_a]["SI"]
+    si_b = flops[first_b]["SI"]
+    print(f"cross: chains {index_a} and {index_b} swap the scan inputs of {first_a} and {first_b}")
+    return reconnect(text, [(si_b[0], si_a[1], si_a[2]), (si_a[0], si_b[1], si_b[2])])
+
+
+CASES = {"skip": skip_flop, "cross": cross_chains}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--case", choices=sorted(CASES), required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    text = pathlib.Path(arguments.netlist).read_text()
+    chains = []
+    for line in pathlib.Path(arguments.chains).read_text().splitlines():
+        match = FIRST.match(line)
+        if match:
+            chains.append((int(match.group(1)), int(match.group(2)), match.group(3).replace("\\", "")))
+    broken = CASES[arguments.case](text, scan_flops(text), chains)
+
+    out = pathlib.Path(arguments.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(broken)
+
+
+if __name__ == "__main__":
+    main()
