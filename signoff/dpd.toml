@@ -100,6 +100,22 @@ what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte offset within the word is ignored"
 
+# Synthesis flattens unpacked arrays of packed registers under other bit
+# names (carry_row[1][1] becomes carry_row[0][33]) and merges equal
+# registers, so these are matched by random runs instead of by name
+[[retimed]]
+registers = [
+    "u_mix_down.*", "u_mix_up.*",
+    "u_nco_down.phase_*", "u_nco_down.carry_middle", "u_nco_down.clear_*",
+    "u_nco_up.phase_*", "u_nco_up.carry_middle", "u_nco_up.clear_*",
+    "u_delay_line.unpacked", "u_delay_line.select_odd",
+    "u_correction_path.tag_stage", "u_correction_path.active_bank", "u_correction_path.enable_copy",
+    "u_correction_path.swap_done", "u_correction_path.swap_seen",
+    "u_correction_path.g_engine*.u_engine.read_word", "u_correction_path.g_engine*.u_engine.read_bank",
+    "u_axi_regs.wready",
+]
+reason = "synthesis renames the bits of unpacked register arrays and merges equal registers (wready with awready), which name matching does not pair"
+
 # ============================================================================
 # Clock-domain crossings
 # ============================================================================
