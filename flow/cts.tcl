@@ -351,6 +351,12 @@ set routed_ratio  0.905
 set crossing_goal [expr {55.0 / $routed_ratio}]
 array set targets {clk_f 387 clk_h 464 clk_q 447}
 
+# In shift every tree hangs on scan_clk, and an aclk tree 250 ps shorter
+# than clk_h's took about 2,100 hold buffers on the aclk to clk_h paths. The
+# aclk tree is built to the clk_h mean instead, which costs a dozen root
+# buffers; its ports are timed against its own mean.
+set targets(aclk) $targets(clk_h)
+
 proc predicted_latency {sinks means instance} {
     global targets
     set clock [clock_report::sink_clock $sinks $instance]
@@ -368,7 +374,7 @@ proc domain_means {sinks} {
 # A clk_f register is delayed only while it stays within late_window of the
 # domain's mean, and one on a port path within port_window, because sign-off
 # holds port registers to 5% of the period around the mean.
-set late_window 45.0
+set late_window 55.0
 set port_window 30.0
 set port_registers {}
 foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
@@ -455,7 +461,7 @@ proc leads_to {net cells} {
 # nearer the target.
 set delay_cells {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-foreach clock {clk_f clk_h clk_q} {
+foreach clock {clk_f clk_h clk_q aclk} {
     set root [$block findNet [dict get $roots $clock]]
     set loads {}
     foreach iterm [$root getITerms] {
@@ -469,7 +475,7 @@ foreach clock {clk_f clk_h clk_q} {
     set mean [lindex [clock_report::domain_statistics $sinks registers $clock] 1]
     set added 0
     set unloaded 0
-    while {$added < 12 && $targets($clock) - $mean > 5.0} {
+    while {$added < 14 && $targets($clock) - $mean > 5.0} {
         set improved 0
         foreach cell $delay_cells {
             set input [add_clock_buffer $cell $root $loads $root_x $root_y insertion_$clock]

@@ -19,6 +19,12 @@ set ::clock_tree_built 1
 read_libraries
 read_db $build/cts_repair.odb
 read_constraints constraints/shift.sdc
+
+# OpenSTA passes no edge through an ICG whose SE is held at 1, which left
+# every clk_h and clk_q register untimed here. Sign-off times them, so
+# scan_mode is freed; clk_f and aclk are still held low, and the root
+# multiplexers pass scan_clk alone.
+unset_case_analysis [get_ports scan_mode]
 set_flow_rc
 set_flow_dont_use
 set_propagated_clock [all_clocks]
