@@ -122,7 +122,7 @@ CONFIG       := signoff/dpd.toml
 XPROP_BUILD  := build/xprop
 SIM_MODELS   := $(wildcard models/*.sv)
 
-.PHONY: bench mutants coverage function vectors-check xprop xprop-fault layout-image ci
+.PHONY: bench mutants coverage function vectors-check xprop xprop-fault layout-image layout-image-placed ci
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
@@ -151,14 +151,18 @@ xprop-fault: $(XPROP_BUILD)/sim
 	vvp -n $< +skip_reset | tee $(XPROP_BUILD)/xprop_fault.log
 	grep -q "^XPROP FAIL" $(XPROP_BUILD)/xprop_fault.log
 
-# Layout picture for the README, from the latest placed or routed database
+# Layout picture for the README: routing layers of the GDS, or a stage's
+# placement
 LAYOUT_STAGE ?= detail_place
 
-$(FLOW_BUILD)/$(LAYOUT_STAGE).def: $(FLOW_BUILD)/$(LAYOUT_STAGE).odb
+$(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb
 	echo 'source flow/common.tcl; read_libraries; read_db $<; write_def $@' > $(FLOW_BUILD)/write_def.tcl
 	$(OPENROAD_RUN) $(FLOW_BUILD)/write_def.tcl
 
-layout-image: $(FLOW_BUILD)/$(LAYOUT_STAGE).def
+layout-image: $(FLOW_BUILD)/final.gds
+	klayout -zz -r scripts/layout_image.py -rd layout=$< -rd out=runs/layout.png
+
+layout-image-placed: $(FLOW_BUILD)/$(LAYOUT_STAGE).def
 	klayout -zz -r scripts/layout_image.py -rd layout=$< -rd out=runs/layout.png
 
 # ============================================================================

@@ -6,7 +6,7 @@
 # Stages after placement
 # ============================================================================
 
-ROUTE_STAGES := cts cts_repair shift_repair global_route detail_route
+ROUTE_STAGES := cts cts_repair shift_repair global_route detail_route eco
 CLOCK_REPORT := scripts/clock_report.tcl
 
 # Made by the pattern rule of the placement stages
@@ -15,6 +15,12 @@ $(FLOW_BUILD)/cts_repair.odb:   $(FLOW_BUILD)/cts.odb $(CLOCK_REPORT)
 $(FLOW_BUILD)/shift_repair.odb: $(FLOW_BUILD)/cts_repair.odb constraints/shift.sdc $(CLOCK_REPORT)
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/shift_repair.odb $(CLOCK_REPORT)
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb
+$(FLOW_BUILD)/eco.odb:          $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef $(CLOCK_REPORT)
+
+# Parasitics of the routed database for the ECO, from a session of its own
+$(FLOW_BUILD)/detail_route.spef: $(FLOW_BUILD)/detail_route.odb flow/extract.tcl $(FLOW_COMMON)
+	FLOW_BUILD=$(FLOW_BUILD) EXTRACT_STAGE=detail_route $(OPENROAD_RUN) flow/extract.tcl 2>&1 \
+	    | tee $(FLOW_BUILD)/logs/extract_detail_route.log
 
 .PHONY: $(ROUTE_STAGES) finish gds flow-route clock-report clock-report-fails
 
@@ -22,7 +28,7 @@ $(ROUTE_STAGES): %: $(FLOW_BUILD)/%.odb
 
 # Fill and the final database, DEF and netlist come from one session
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: \
-        flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/detail_route.odb
+        flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco.odb
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	FLOW_BUILD=$(FLOW_BUILD) \
 	    /usr/bin/time -f "finish elapsed %e s, peak %M kB" \

@@ -8,7 +8,7 @@
 
 VIEWS_DIR    ?= $(FLOW_BUILD)/views
 VIEWS_SCRIPT := scripts/write_views.tcl
-VIEWS_FILES  := dpd.lef dpd_slow.lib dpd_fast.lib dpd_slow.spef dpd_fast.spef dpd.v dpd.sdc
+VIEWS_FILES  := dpd.gds dpd.lef dpd_slow.lib dpd_fast.lib dpd_slow.spef dpd_fast.spef dpd.v dpd.sdc
 VIEWS        := $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 VIEWS_INPUTS := $(FLOW_BUILD)/final.odb $(VIEWS_SCRIPT) $(FLOW_COMMON)
 
@@ -36,6 +36,10 @@ $(VIEWS_DIR)/dpd_slow.lib $(VIEWS_DIR)/dpd_slow.spef $(VIEWS_DIR)/dpd.lef &: $(V
 
 $(VIEWS_DIR)/dpd_fast.lib $(VIEWS_DIR)/dpd_fast.spef &: $(VIEWS_INPUTS)
 	$(call write_views,fast)
+
+$(VIEWS_DIR)/dpd.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 $(VIEWS_DIR)/dpd.v: $(FLOW_BUILD)/final.v
 	@mkdir -p $(VIEWS_DIR)

@@ -30,6 +30,15 @@ view.load_layout(layout_file, options, True)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.max_hier()
 
+# A GDS shows the routing layers only; front-end layers and M1 hide them
+if layout_file.endswith(".gds"):
+    shown = ["M%d drawing" % number for number in range(2, 8)] + ["BOUNDARY"]
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        properties.visible = any(name in properties.name for name in shown)
+        layer.next()
+
 # Frame the die at its own aspect ratio
 box = view.active_cellview().cell.dbbox()
 height = int(width * box.height() / box.width()) + 1
