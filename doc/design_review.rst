@@ -32,10 +32,10 @@ testbench.
      - high
      - ``clk_h`` and ``clk_q`` are ICG-gated copies of ``clk_f`` at the root,
        declared as generated clocks with edges, one ICG of extra insertion.
-     - Skew at every crossing register pair after the clock tree (own clock
-       report): 54.8 ps clk_f/clk_h, 31.1 ps clk_f/clk_q at the slow corner
-       with placement parasitics in run flow-r3; the fast corner and the
-       routed database are not reported yet.
+     - Skew at every crossing register pair on the routed and extracted
+       database (own clock report, both corners): 72.5 ps clk_f/clk_h,
+       30.8 ps clk_f/clk_q and 45.1 ps clk_h/clk_q at the slow corner,
+       42.3, 16.3 and 23.0 ps at the fast corner (run flow-r7).
    * - R2
      - Scan multiplexers behind the divider take 120 to 165 ps out of the
        ``clk_h`` and ``clk_q`` trees in shift mode only, breaking the crossing
@@ -43,9 +43,12 @@ testbench.
      - medium
      - One multiplexer at the ``clk_f`` root; the root ICGs are held open by
        ``scan_mode``, so both modes keep the same tree offsets.
-     - Skew at crossing pairs and hold in shift mode, both corners (not run
-       yet; the functional tree of flow-r3 is built through the root
-       multiplexer that shift mode uses).
+     - Sign-off timing in shift mode at the slow, typical and fast corners:
+       hold met but for one RAM input shared with func, 0.5 ps short at the
+       fast corner before the hold ECO (run flow-r7). The shift-mode skew
+       is that of the functional trees, which scan_clk enters at the same
+       root multiplexers, and the sign-off port skew in shift was 51.9 ps
+       against 500 ps.
    * - R3
      - With synchronous resets only, a divider held in reset stops ``clk_h``
        and ``clk_q`` so their registers never reset; a divider without reset
@@ -68,9 +71,9 @@ testbench.
      - high
      - ``sync_out`` is ``sync_in`` delayed on ``clk_f`` registers and never
        blanked; only ``dout`` is blanked, for a fixed count.
-     - Bench run ``phases``; bench run ``bypass`` on the synthesized netlist
-       gives latency 82 at four reset-to-sync timings (run gatesim-r3); the
-       routed netlist is not built yet.
+     - Bench run ``phases``; bench run ``bypass`` gives latency 82 at four
+       reset-to-sync timings on the synthesized and on the final netlist
+       (sign-off gatesim of run flow-r7).
    * - R6
      - The up NCO takes the frequency word at the same sync as the down NCO,
        so the correction is up-mixed with the phase of a later sample.
@@ -92,8 +95,8 @@ testbench.
      - medium
      - The six 256x64 RAMs stand in one north row sized from the macros,
        channels and AXI gap.
-     - Floorplan check script (passes on flow-r3); global routing of
-       flow-r3 without overflow.
+     - Floorplan check script (passes on flow-r7); routing of flow-r7
+       without overflow or router violations, and sign-off drc clean.
    * - R9
      - The 256x64 RAM has no write mask, so writing one 32-bit half of a table
        word overwrites the other half.

@@ -22,7 +22,21 @@ The chip provides ``clk_f`` (1105.92 MHz), ``aclk`` (552.96 MHz, asynchronous
 to ``clk_f``) and ``scan_clk`` (100 MHz, shift only). ``clk_h`` and ``clk_q``
 are made inside the block. The clock trees of the block are built for an
 insertion delay of 350 ps on ``clk_f`` and 420 ps on ``clk_h`` and ``clk_q``,
-so that the neighbours' trees can be balanced to them.
+so that the neighbours' trees can be balanced to them. The ``aclk`` tree is
+built to the ``clk_h`` mean, because both hang on ``scan_clk`` in shift.
+
+The table below gives the mean insertion measured on the final database with
+extracted parasitics (run flow-r8).
+
+=========  ===========  ===========
+Clock      Slow corner  Fast corner
+=========  ===========  ===========
+``clk_f``  351.6 ps     204.9 ps
+``clk_h``  425.3 ps     248.6 ps
+``clk_q``  412.6 ps     240.0 ps
+``aclk``   440.1 ps     259.1 ps
+=========  ===========  ===========
+
 
 ``rst_n`` and ``aresetn`` are active low and asynchronous. Each must be held
 for at least 32 ``clk_f`` cycles (16 ``aclk`` cycles) with its clock running.
@@ -67,6 +81,26 @@ the tables is a full load of the shadow bank and a swap. A capture is armed by
 6 Views
 =======
 
-The block is placed but not yet routed. GDS, LEF, Liberty for each corner,
-SPEF and the hand-off SDC are not built yet, and the figures above that depend
-on the clock tree are the targets, not measured values.
+``make views`` writes the hand-off views of a final database into its
+``views`` folder. Each Liberty model is written in a session of its own
+corner, from the functional SDC without its driving cells, so the top level
+adds its own drivers. The models include the block's clock insertion and the
+SDC's on-chip variation derates, so the top should not derate their arcs
+again.
+
+=====================  =========================================================
+File                   Contents
+=====================  =========================================================
+``dpd.gds``            layout, streamed with every standard cell (the RAMs are
+                       the kit's abstracts, which have no layout)
+``dpd.lef``            abstract: signal pins on M5, supply pins on M7
+``dpd_slow.lib``       timing model at the slow corner (SS, 0.63 V, 100 C)
+``dpd_fast.lib``       timing model at the fast corner
+``dpd_slow.spef``      extracted parasitics (the kit has one set of RC rules,
+``dpd_fast.spef``      so both files hold the same extraction)
+``dpd.v``              final netlist without fill, tap and decap cells
+``dpd.sdc``            functional constraints as signed off
+=====================  =========================================================
+
+The hand-off SDC sources the sign-off tool's SDC helpers, which place the
+port budgets at the mean clock arrival of the port registers.

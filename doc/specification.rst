@@ -191,6 +191,26 @@ root. The enables come from a two-bit phase counter on ``clk_f``: the ``clk_h``
 ICG passes the pulses that start phases 0 and 2, the ``clk_q`` ICG the pulse
 that starts phase 0. Rising edges of all three clocks therefore coincide.
 
+The clock trees are built from the clock root at the south edge to the
+insertion targets below, measured at the slow corner on the routed and
+extracted database. The RAMs hang on the register trees of their clocks.
+
+============  ===================  ==========================================
+Tree          Mean insertion       Limit
+============  ===================  ==========================================
+``clk_f``     350 ps               within 20 ps of the target
+``clk_h``     420 ps               within 20 ps of the target
+``clk_q``     420 ps               within 20 ps of the target
+``aclk``      near ``clk_h``       none in func
+============  ===================  ==========================================
+
+The sink spread within each domain and the skew of every register pair that
+crosses between ``clk_f``, ``clk_h`` and ``clk_q`` must stay within 80 ps.
+``aclk`` is asynchronous in func, but in shift every tree hangs on
+``scan_clk``, so its tree is built to the ``clk_h`` mean. That keeps the
+shift-mode hold paths from the ``aclk`` registers into the ``clk_h``
+synchronizers short of hold buffers.
+
 3.2 Sync and phase
 ------------------
 
@@ -377,5 +397,14 @@ Signals use M1 to M7. The grid has M1 and M2 rails on every row, M5 straps
 are joined by M5 straps on a 2.7 um pitch. The vias between M6 and M7 use a
 cut pitch of 0.34 um, since the default array breaks the V6 spacing rule.
 
-The static IR drop limit is 2% per rail. The RAMs are taken at 2.5 mW each
-(256x64) and 3 mW (64x64), 18 mW in all.
+The static IR drop limit is 2% per rail, with the grid fed at its M7 pins.
+The RAMs are taken at 2.5 mW each (256x64) and 3 mW (64x64), 18 mW in all.
+On the workload the block draws 48.4 mW at the typical corner, and the worst
+static drop is 1.01% (7.1 mV), both from the sign-off run of flow-r8.
+
+7 Design freeze
+===============
+
+The RTL is frozen at commit 7bea935, the last commit that changed ``rtl/``.
+Every later change to the RTL must be justified by a report, a review
+finding or a failing test, which its commit message names.

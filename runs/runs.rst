@@ -69,3 +69,69 @@ run that decided something is kept beside this table.
      - 58,287
      - 57.0%
      - flow-r3-route.rst
+   * - route-t1
+     - bff0137 (RTL 62da689)
+     - GDS, whole sign-off run
+     - +21.0 (sign-off)
+     - 0
+     - -258.6 (shift, SS)
+     - 0
+     - 0
+     - 59,538
+     - 57.9%
+     - route-t1.rst
+   * - flow-r4
+     - bff0137
+     - global routing, stopped
+     - not routed
+     - not routed
+     - met at SS and FF (placement)
+     - not routed
+     - not routed
+     - 58,529
+     - 57.0%
+     - flow-r5.rst
+   * - flow-r5
+     - cad3d3a
+     - GDS, whole sign-off run
+     - +62.6 (sign-off)
+     - 0
+     - -253.1 (shift, SS)
+     - 0
+     - 0
+     - 59,160
+     - 58.0%
+     - flow-r5.rst
+   * - flow-r6
+     - cad3d3a, scan_mode freed in shift repair
+     - GDS, sign-off slack only
+     - +25.5 (sign-off)
+     - 0
+     - -10.5 (shift output hold, FF)
+     - 0
+     - not run
+     - 60,783 (before routing)
+     - 58.1%
+     - flow-r5.rst
+   * - flow-r7
+     - c797dfd
+     - GDS, whole sign-off run
+     - +62.5 (sign-off)
+     - 0
+     - -0.5 (FF, one RAM input)
+     - 0
+     - 0
+     - 59,201
+     - 58.0%
+     - flow-r7.rst
+   * - flow-r8
+     - 5d38db0
+     - hold ECO on flow-r7, GDS, whole sign-off run: SIGNOFF PASS
+     - +62.5 (sign-off)
+     - 0
+     - +1.2 (shift, FF)
+     - 0
+     - 0
+     - 59,222
+     - 58.0%
+     - flow-r7.rst, signoff-r8.txt
