@@ -93,3 +93,26 @@ flush and its broken chains, floorplan check and its misplaced case, and
 the four-state check with and without reset) all passed on flow-r8 as
 expected. The hold margin left at the fast corner is thin, and the top
 level should allow for it.
+
+5 Clean rebuild (release-r1)
+============================
+
+``make signoff NUM_CORES=8`` on a fresh clone of commit 6e82453 rebuilt the
+block from synthesis in one build folder. Every stage database from the
+floorplan to the ECO, the final database and the final netlist had the same
+checksums as those of flow-r3, flow-r5, flow-r7 and flow-r8, so the staged
+runs above are what the committed flow makes. The GDS differs only in its
+header. All 13 targets passed:
+
+.. code-block:: text
+
+   CHECK PASS flow-route (3906 s)
+   CHECK PASS views (88 s)
+   CHECK PASS signoff-run (766 s)
+   CHECK PASS clock-report (100 s)
+   CHECK PASS scan-flush (84 s)
+   13 passed, 0 failed
+   SIGNOFF PASS dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check had no lock beside that checkout and was not applicable
+there; the record check compared the run with runs/signoff.csv and passed.

@@ -135,3 +135,14 @@ run that decided something is kept beside this table.
      - 59,222
      - 58.0%
      - flow-r7.rst, signoff-r8.txt
+   * - release-r1
+     - 6e82453
+     - clean ``make signoff``: GDS, views, SIGNOFF PASS, 10 own checks pass
+     - +62.5 (sign-off)
+     - 0
+     - +1.2 (shift, FF)
+     - 0
+     - 0
+     - 59,222
+     - 58.0%
+     - flow-r7.rst

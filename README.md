@@ -26,10 +26,11 @@ Open points that sign-off does not judge:
 - Hold margins are thin at the fast corner: +5.0 ps in func and +1.2 ps in
   shift. Flat timing at a top level can read hold inside a block a few ps
   worse, so the top may need hold buffers on these paths.
-- The flow was run from the placed database of flow-r3 onwards, stage by
-  stage in separate build folders. `make` rebuilds the same stages from a
-  clean checkout, but a whole rebuild from synthesis to GDS in one folder has
-  not been run with the final scripts.
+- flow-r8 was built stage by stage in separate build folders. A clean
+  `make signoff` at commit 6e82453 (8 threads, 65 minutes to GDS) rebuilt
+  every stage database and the final netlist bit for bit equal to flow-r8's,
+  and its sign-off run passed with the record check comparing against
+  `runs/signoff.csv` (the lock check had no lock beside that checkout).
 - The Liberty models carry the SDC's on-chip variation derates, and the
   hand-off SDC sources the sign-off tool's SDC helpers.
 - The scan flush checks chain lengths, order of bits and polarity, but not
