@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size about 50,000 placed cells; the ceiling is twice that
+# Planned size about 50,000 placed cells (about 59,000 at four branches,
+# the smallest accepted build); the ceiling is twice the first estimate
 cells = 100000
 
 [limits]
@@ -97,3 +98,10 @@ max    = 96
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# Outline fixed at RTL freeze: the 2:1 block at 53% starting utilization.
+# The ceiling is the frozen design's outline, 211.68 x 108.00 um with its
+# row-grid margins, rounded up; a 2:1 die of the same core fits under it.
+[[goal]]
+figure = "die_area_um2"
+max    = 22900
