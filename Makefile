@@ -84,6 +84,7 @@ flow-check-case: $(FLOW_BUILD)/detail_place.odb tests/cases/floorplan_misplaced.
 	    echo "check_floorplan passed a misplaced design"; exit 1; fi
 	grep "CHECK MISS: u_capture.u_ram_in" $(FLOOR_CASE)/check.log
 	grep "CHECK MISS: pin sync_in is on 'north'" $(FLOOR_CASE)/check.log
+	grep "CHECK MISS: die .* target 2:1" $(FLOOR_CASE)/check.log
 	grep "CHECK FAIL" $(FLOOR_CASE)/check.log
 
 # Each stage check must stop its fault

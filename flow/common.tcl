@@ -31,7 +31,7 @@ proc corner_libraries {corner} {
     return $libs
 }
 
-proc read_libraries {} {
+proc read_libraries {{corners {slow fast}}} {
     global platform_dir lib_dir vt_tags macro_names
     source $platform_dir/liberty_suppressions.tcl
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -43,8 +43,9 @@ proc read_libraries {} {
     }
 
     # The RAMs have one timing view, which serves both corners
-    define_corners slow fast
-    foreach corner {slow fast} kit_corner {SS FF} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set kit_corner [dict get {slow SS fast FF} $corner]
         foreach lib [corner_libraries $kit_corner] { read_liberty -corner $corner $lib }
         foreach macro $macro_names { read_liberty -corner $corner $lib_dir/$macro.lib }
     }
@@ -119,6 +120,27 @@ proc load_stage {previous} {
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en]
+}
+
+# OpenSTA passes no edge through an ICG whose SE is held at 1, which would
+# leave every clk_h and clk_q register untimed in shift, and out of the mean
+# arrival that the port budgets count from. Sign-off times them, so the
+# flow reads the shift SDC with scan_mode free. clk_f and aclk are still
+# held low, and the root multiplexers pass scan_clk alone.
+proc read_shift_constraints {} {
+    global build
+    set source [open constraints/shift.sdc]
+    set text [read $source]
+    close $source
+    set held {set_case_analysis 1 [get_ports scan_mode]}
+    if {[llength [regexp -all -inline -line "^[string map {[ \\[ ] \\]} $held]\$" $text]] != 1} {
+        flow_fail "constraints/shift.sdc must hold scan_mode at 1 in exactly one line"
+    }
+    set free_sdc $build/shift_scan_mode_free.sdc
+    set sink [open $free_sdc w]
+    puts -nonewline $sink [regsub -line "^[string map {[ \\[ ] \\]} $held]\$" $text "# $held (left out by the flow)"]
+    close $sink
+    read_constraints $free_sdc
 }
 
 proc save_stage {name} {

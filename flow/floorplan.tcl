@@ -30,11 +30,10 @@ foreach inst [$block getInsts] {
 }
 
 # Core twice as wide as tall at the starting utilization. The height is a
-# multiple of 2.16 um, which holds whole rows (0.27 um) and puts the north
+# multiple of 2.16 um, which holds whole rows (0.27 um) and keeps the north
 # edge on the M4 track grid (0.048 um), so that the RAMs sit flush with it.
 set utilization  0.53
 set height_step  2.16
-set core_margin  2.16
 set core_area    [expr {($cell_area + $macro_area) / $utilization}]
 set core_height  [expr {round(sqrt($core_area / 2.0) / $height_step) * $height_step}]
 
@@ -54,12 +53,22 @@ while {2.0 * $core_height < $row_min_width} {
 }
 set core_width [expr {2.0 * $core_height}]
 
-set core_llx $core_margin
-set core_lly $core_margin
-set core_urx [expr {$core_margin + $core_width}]
-set core_ury [expr {$core_margin + $core_height}]
+# The die is 2:1 as well, so its side margins are the sum of the north and
+# south margins. The south margin of 2.16 um starts the rows and the M4
+# tracks on one grid, which the flush RAMs need at both edges, and the north
+# margin of two rows leaves the side margins at 2.70 um, on the M3 grid.
+set south_margin 2.16
+set north_margin 0.54
+set side_margin  [expr {$south_margin + $north_margin}]
+
+set core_llx $side_margin
+set core_lly $south_margin
+set core_urx [expr {$side_margin + $core_width}]
+set core_ury [expr {$south_margin + $core_height}]
+set die_urx  [expr {$core_urx + $side_margin}]
+set die_ury  [expr {$core_ury + $north_margin}]
 initialize_floorplan \
-    -die_area  [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+    -die_area  [list 0 0 $die_urx $die_ury] \
     -core_area [list $core_llx $core_lly $core_urx $core_ury] \
     -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
@@ -67,6 +76,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 puts [format "FLOW: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "FLOW: die %.2f x %.2f um, %.1f um2" $die_urx $die_ury [expr {$die_urx * $die_ury}]]
 
 # ============================================================================
 # Macro row

@@ -6,7 +6,7 @@
 # Stages after placement
 # ============================================================================
 
-ROUTE_STAGES := cts cts_repair shift_repair global_route detail_route eco
+ROUTE_STAGES := cts cts_repair shift_repair global_route detail_route eco eco_shift
 CLOCK_REPORT := scripts/clock_report.tcl
 
 # Made by the pattern rule of the placement stages
@@ -15,12 +15,22 @@ $(FLOW_BUILD)/cts_repair.odb:   $(FLOW_BUILD)/cts.odb $(CLOCK_REPORT)
 $(FLOW_BUILD)/shift_repair.odb: $(FLOW_BUILD)/cts_repair.odb constraints/shift.sdc $(CLOCK_REPORT)
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/shift_repair.odb $(CLOCK_REPORT)
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb
-$(FLOW_BUILD)/eco.odb:          $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef $(CLOCK_REPORT)
 
-# Parasitics of the routed database for the ECO, from a session of its own
-$(FLOW_BUILD)/detail_route.spef: $(FLOW_BUILD)/detail_route.odb flow/extract.tcl $(FLOW_COMMON)
-	FLOW_BUILD=$(FLOW_BUILD) EXTRACT_STAGE=detail_route $(OPENROAD_RUN) flow/extract.tcl 2>&1 \
-	    | tee $(FLOW_BUILD)/logs/extract_detail_route.log
+# Parasitics of a routed database for the ECO, from a session of its own
+$(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl $(FLOW_COMMON)
+	FLOW_BUILD=$(FLOW_BUILD) EXTRACT_STAGE=$* $(OPENROAD_RUN) flow/extract.tcl 2>&1 \
+	    | tee $(FLOW_BUILD)/logs/extract_$*.log
+
+# Hold ECO on the routed block, func first and then shift, one script
+ECO_INPUTS := flow/eco.tcl $(FLOW_COMMON) $(CLOCK_REPORT)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef $(ECO_INPUTS)
+	FLOW_BUILD=$(FLOW_BUILD) ECO_MODE=func /usr/bin/time -f "eco elapsed %e s, peak %M kB" \
+	    $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log
+
+$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.spef constraints/shift.sdc $(ECO_INPUTS)
+	FLOW_BUILD=$(FLOW_BUILD) ECO_MODE=shift /usr/bin/time -f "eco_shift elapsed %e s, peak %M kB" \
+	    $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_shift.log
 
 .PHONY: $(ROUTE_STAGES) finish gds flow-route clock-report clock-report-fails
 
@@ -28,7 +38,7 @@ $(ROUTE_STAGES): %: $(FLOW_BUILD)/%.odb
 
 # Fill and the final database, DEF and netlist come from one session
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: \
-        flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco.odb
+        flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco_shift.odb
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	FLOW_BUILD=$(FLOW_BUILD) \
 	    /usr/bin/time -f "finish elapsed %e s, peak %M kB" \

@@ -13,7 +13,6 @@ set chain_count 8
 # Scan flops by clock
 # ============================================================================
 
-# Each chain stays on one clock tree, so no chain needs a lockup latch
 set domains {}
 set sta_insts {}
 foreach sta_inst [all_registers -cells] {
@@ -32,24 +31,6 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $sta_insts] != $scan_total} {
     flow_fail "[expr {$scan_total - [dict size $sta_insts]}] scan flops have no clock"
-}
-
-# Chains per clock in proportion to its flops, at least one each
-set allotted {}
-set remainders {}
-set given 0
-dict for {clock insts} $domains {
-    set share [expr {double($chain_count) * [llength $insts] / $scan_total}]
-    set whole [expr {max(1, int($share))}]
-    dict set allotted $clock $whole
-    lappend remainders [list $clock [expr {$share - $whole}]]
-    incr given $whole
-}
-if {$given > $chain_count} { flow_fail "$given clocks need more than $chain_count chains" }
-foreach entry [lsort -real -decreasing -index 1 $remainders] {
-    if {$given == $chain_count} break
-    dict incr allotted [lindex $entry 0]
-    incr given
 }
 
 # ============================================================================
@@ -101,25 +82,58 @@ proc crossing_capture {sta_inst clock} {
     return [expr {[llength $paths] > 0}]
 }
 
+# ============================================================================
+# Chains of equal length
+# ============================================================================
+
+# Shift time follows the longest chain, so the domains are laid end to end,
+# the largest first, and cut into chains of equal length. Each domain runs
+# against the one before in x, so that a chain passes to the next tree
+# where both end, through a lockup latch.
+set sequence {}
+set east 1
+foreach entry [lsort -integer -decreasing -index 1 [lmap {clock insts} $domains {list $clock [llength $insts]}]] {
+    set clock [lindex $entry 0]
+    set by_x [lsort -integer [expr {$east ? "-increasing" : "-decreasing"}] -index 0 \
+        [lmap inst [dict get $domains $clock] {list [lindex [centre $inst] 0] $inst}]]
+    foreach cell $by_x { lappend sequence [list $clock [lindex $cell 1]] }
+    set east [expr {!$east}]
+}
+
+# A chain is a list of segments, one a clock, each ordered by band
 set stripe [expr {round(5.4 * $dbu)}]
 set chains {}
-dict for {clock insts} $domains {
-    set bands [dict get $allotted $clock]
-    set sorted [lmap cell [lsort -integer -index 0 [lmap inst $insts {list [lindex [centre $inst] 0] $inst}]] {lindex $cell 1}]
-    set per_band [expr {int(ceil(double([llength $sorted]) / $bands))}]
-    for {set band 0} {$band < $bands} {incr band} {
-        set members [lrange $sorted [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]
-        set order [band_order $members $stripe]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {round(double($chain) * $scan_total / $chain_count)}]
+    set last  [expr {round(double($chain + 1) * $scan_total / $chain_count) - 1}]
+    set segments {}
+    set clock ""
+    set members {}
+    foreach entry [lrange $sequence $first $last] {
+        if {[lindex $entry 0] ne $clock && [llength $members]} {
+            lappend segments [list $clock $members]
+            set members {}
+        }
+        set clock [lindex $entry 0]
+        lappend members [lindex $entry 1]
+    }
+    lappend segments [list $clock $members]
 
-        # Move the nearest flop that captures no crossing to the end
-        for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-            set inst [lindex $order $last]
+    # A synchronizer's first stage ends no segment: its output would reach
+    # a lockup latch or leave the block.
+    set ordered {}
+    foreach segment $segments {
+        lassign $segment clock members
+        set order [band_order $members $stripe]
+        for {set end [expr {[llength $order] - 1}]} {$end >= 0} {incr end -1} {
+            set inst [lindex $order $end]
             if {![crossing_capture [dict get $sta_insts [$inst getName]] $clock]} break
         }
-        if {$last < 0} { flow_fail "every flop of a $clock chain captures a crossing" }
-        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-        lappend chains [list $clock $order]
+        if {$end < 0} { flow_fail "every flop of a $clock segment captures a crossing" }
+        set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+        lappend ordered [list $clock $order]
     }
+    lappend chains $ordered
 }
 
 # ============================================================================
@@ -127,22 +141,60 @@ dict for {clock insts} $domains {
 # ============================================================================
 
 # West chains take the lower port numbers
-set chains [lsort -integer -index 0 [lmap chain $chains {
-    list [lindex [centre [lindex $chain 1 0]] 0] {*}$chain
-}]]
+set chains [lmap entry [lsort -integer -index 0 [lmap chain $chains {
+    list [lindex [centre [lindex $chain 0 1 0]] 0] $chain
+}]] {lindex $entry 1}]
 
+# The latch is open while the launching tree's clock is low, so the next
+# tree captures a bit that left half a shift cycle before.
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+proc add_lockup {name launch data} {
+    global block lockup_master
+    set latch [odb::dbInst_create $block $lockup_master $name]
+    $latch setLocation {*}[$launch getLocation]
+    $latch setOrient [$launch getOrient]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $data
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    set output [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $output
+    return $output
+}
+
+file mkdir $build/reports
 set report [open $build/reports/scan_chains.txt w]
+set order_report [open $build/reports/scan_order.txt w]
+puts $order_report "# chain position kind clock instance"
+set lockups 0
 set index 0
 foreach chain $chains {
-    lassign $chain start_x clock order
-
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
     if {$previous eq "NULL"} { flow_fail "scan_in\[$index\] has no net" }
-    foreach inst $order {
-        set scan_input [$inst findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $previous
-        set previous [[$inst findITerm QN] getNet]
+    set position 0
+    set length 0
+    set clocks {}
+    foreach segment $chain {
+        lassign $segment clock order
+        if {[llength $clocks]} {
+            set launch [lindex $flops end]
+            set name scan_lockup_${index}_[llength $clocks]
+            set previous [add_lockup $name $launch $previous]
+            puts $order_report [format "%d %d lockup %s %s" $index $position [lindex $clocks end] $name]
+            incr position
+            incr lockups
+        }
+        lappend clocks $clock
+        set flops $order
+        foreach inst $order {
+            set scan_input [$inst findITerm SI]
+            $scan_input disconnect
+            $scan_input connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} { flow_fail "[$inst getName] drives no net from QN" }
+            puts $order_report [format "%d %d flop %s %s" $index $position $clock [$inst getName]]
+            incr position
+            incr length
+        }
     }
 
     # scan_out leaves the constant that the RTL gave it for the last QN
@@ -161,12 +213,18 @@ foreach chain $chains {
         }
     }
 
+    set first_flop [lindex $chain 0 1 0]
+    set last_flop  [lindex $chain end 1 end]
     puts $report [format "chain %d  clock %-6s  length %5d  first %s  last %s" \
-        $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
-    puts [format "FLOW: chain %d on %s, %d flops" $index $clock [llength $order]]
+        $index [join $clocks +] $length [$first_flop getName] [$last_flop getName]]
+    puts [format "FLOW: chain %d on %s, %d flops, %d lockup latches" \
+        $index [join $clocks +] $length [expr {[llength $clocks] - 1}]]
     incr index
 }
 close $report
+close $order_report
+global_connect
+puts "FLOW: $lockups lockup latches"
 
 # No scan input may still loop to its own output
 foreach inst [$block getInsts] {

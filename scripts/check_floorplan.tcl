@@ -75,12 +75,14 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
-# Outline
-set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($aspect - 2.0) <= 0.01} {
-    pass [format "core %.2f x %.2f um, aspect %.3f" [microns [$core dx]] [microns [$core dy]] $aspect]
-} else {
-    miss [format "core aspect %.3f, target 2:1" $aspect]
+# Outline: the parent places the die, so it is 2:1 as well as the core
+foreach {name box} [list core $core die $die] {
+    set aspect [expr {double([$box dx]) / [$box dy]}]
+    if {abs($aspect - 2.0) <= 0.01} {
+        pass [format "%s %.2f x %.2f um, aspect %.3f" $name [microns [$box dx]] [microns [$box dy]] $aspect]
+    } else {
+        miss [format "%s %.2f x %.2f um, aspect %.3f, target 2:1" $name [microns [$box dx]] [microns [$box dy]] $aspect]
+    }
 }
 
 # ============================================================================
@@ -218,7 +220,7 @@ foreach bterm [$block getBTerms] {
     }
     if {[side_of $bterm] ne $want} {
         incr wrong_side
-        if {$wrong_side <= 10} { miss "pin $name is on '[side_of $bterm]', expected $want" }
+        if {$wrong_side <= 100} { miss "pin $name is on '[side_of $bterm]', expected $want" }
     }
 }
 if {!$wrong_side} { pass "every signal pin on its side" }
@@ -281,6 +283,8 @@ proc follow {net} {
         set master [[$inst getMaster] getName]
         if {[string match "SDF*" $master]} {
             if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [list flop $inst] }
+        } elseif {[string match "DLL*" $master]} {
+            if {[[$iterm getMTerm] getName] eq "D"} { lappend found [list lockup $inst] }
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -295,10 +299,16 @@ proc follow {net} {
     return $found
 }
 
+proc latch_clock {inst} {
+    set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+    return [expr {[llength $clocks] == 1 ? [get_name [lindex $clocks 0]] : "none"}]
+}
+
 set scan_total 0
 foreach inst [$block getInsts] {
     if {[string match "SDF*" [[$inst getMaster] getName]]} { incr scan_total }
 }
+set lengths {}
 set chained 0
 set chains_ok 1
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -312,6 +322,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set length 0
     set clocks {}
     set end ""
+    set lockups 0
+    set unlocked 0
+    set lockup_clock ""
     while {1} {
         set next [follow $net]
         if {[llength $next] != 1} {
@@ -324,13 +337,28 @@ for {set chain 0} {$chain < 8} {incr chain} {
             set end [$object getName]
             break
         }
+        # A lockup latch must stand on the launching tree, and only a latch
+        # may pass the chain from one tree to the next
+        if {$kind eq "lockup"} {
+            incr lockups
+            set lockup_clock [latch_clock $object]
+            if {![llength $clocks] || $lockup_clock ne [lindex $clocks end]} {
+                miss "chain $chain: lockup latch [$object getName] on $lockup_clock follows a flop on [lindex $clocks end]"
+                set chains_ok 0
+            }
+            set net [[$object findITerm Q] getNet]
+            continue
+        }
         incr length
         if {$length > $scan_total} {
             miss "chain $chain loops"
             set chains_ok 0
             break
         }
-        lappend clocks [expr {[dict exists $flop_clock [$object getName]] ? [dict get $flop_clock [$object getName]] : "none"}]
+        set clock [expr {[dict exists $flop_clock [$object getName]] ? [dict get $flop_clock [$object getName]] : "none"}]
+        if {[llength $clocks] && $clock ne [lindex $clocks end] && $lockup_clock eq ""} { incr unlocked }
+        set lockup_clock ""
+        lappend clocks $clock
         set net [[$object findITerm QN] getNet]
     }
     if {$end eq ""} continue
@@ -338,8 +366,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
         miss "chain $chain ends at $end"
         set chains_ok 0
     }
-    if {[llength [lsort -unique $clocks]] != 1 || "none" in $clocks} {
-        miss "chain $chain runs through clocks [lsort -unique $clocks] without a lockup latch"
+    if {$unlocked || "none" in $clocks} {
+        miss "chain $chain passes between clocks $unlocked times without a lockup latch"
         set chains_ok 0
     }
     if {$length == 0} {
@@ -347,13 +375,30 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set chains_ok 0
     }
     incr chained $length
-    puts [format "CHECK      chain %d: %5d flops on %s" $chain $length [lindex $clocks 0]]
+    lappend lengths $length
+    set trees {}
+    foreach clock $clocks {
+        if {[lindex $trees end] ne $clock} { lappend trees $clock }
+    }
+    puts [format "CHECK      chain %d: %5d flops on %s, %d lockup latches" $chain $length [join $trees +] $lockups]
 }
 if {$chained != $scan_total} {
     miss "the chains hold $chained of $scan_total scan flops"
     set chains_ok 0
 }
-if {$chains_ok} { pass "8 chains from scan_in to scan_out hold all $scan_total scan flops, one clock each" }
+if {$chains_ok} { pass "8 chains from scan_in to scan_out hold all $scan_total scan flops, a lockup latch at each change of tree" }
+
+# Shift time follows the longest chain
+if {[llength $lengths]} {
+    set mean [expr {double($scan_total) / 8}]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set over [expr {100.0 * ($longest / $mean - 1.0)}]
+    if {$over <= 1.0} {
+        pass [format "longest chain %d flops, %.2f%% over the mean of %.1f" $longest $over $mean]
+    } else {
+        miss [format "longest chain %d flops, %.2f%% over the mean of %.1f, limit 1%%" $longest $over $mean]
+    }
+}
 
 # ============================================================================
 # Verdict

@@ -31,6 +31,13 @@ BENCH_LINE = re.compile(
     r"^BENCH chain (\d+) length (\d+) compared (\d+) errors (\d+) unknown (\d+)"
     r" found (-?\d+) invert ([01])$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+CELL_BODY = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)\s*\)")
+ORDER_LINE = re.compile(r"^(\d+)\s+(\d+)\s+(flop|lockup)\s+(\S+)\s+(\S+)\s*$")
+
+# Cells that pass the scan bit along between two elements, input to output
+PASS_CELLS = (("BUF", "A", "Y", False), ("HB", "A", "Y", False), ("INV", "A", "Y", True))
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
 
 
 class FlushError(Exception):
@@ -62,6 +69,100 @@ def read_chains(path):
     if sorted(chains) != list(range(CHAINS)):
         fail(f"{path.name} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
     return chains
+
+
+# ============================================================================
+# Stitch order
+# ============================================================================
+
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+def read_order(path, chains):
+    if not path.is_file():
+        fail(f"no stitch order {path}")
+    order = {index: [] for index in chains}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = ORDER_LINE.match(line)
+        if not match:
+            fail(f"{path.name} line {number} not understood: {line.strip()}")
+        index, position = int(match.group(1)), int(match.group(2))
+        if index not in order:
+            fail(f"{path.name} line {number} names chain {index}, which the chain report lacks")
+        if position != len(order[index]):
+            fail(f"{path.name} line {number} gives position {position} of chain {index} out of turn")
+        order[index].append((match.group(3), plain(match.group(5))))
+    for index, elements in order.items():
+        flops = sum(1 for kind, _ in elements if kind == "flop")
+        if flops != chains[index]["length"]:
+            fail(f"{path.name} holds {flops} flops of chain {index}, the chain report {chains[index]['length']}")
+    return order
+
+
+# Each chain is traced back from its scan_out port to its scan_in port
+# through buffers, inverters and lockup latches, and every element must
+# stand where the stitch report puts it.
+def check_order(netlist, order, log):
+    text = netlist.read_text()
+    driver = {}
+    cells = {}
+    for match in CELL_BODY.finditer(text):
+        cell, name = match.group(1), plain(match.group(2))
+        if cell in KEYWORDS:
+            continue
+        pins = {pin.group(1): plain(pin.group(2)) for pin in PIN.finditer(match.group(3))}
+        cells[name] = (cell, pins)
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                driver[net] = (name, pin)
+
+    problems = []
+    for index, expected in order.items():
+        found = []
+        net = f"scan_out[{index}]"
+        inversions = 0
+        steps = 0
+        while net != f"scan_in[{index}]":
+            steps += 1
+            if len(found) > len(expected) + 1 or steps > 20 * (len(expected) + 10) or net not in driver:
+                break
+            name, pin = driver[net]
+            cell, pins = cells[name]
+            if cell.startswith("SDF") and pin == "QN":
+                found.append(("flop", name))
+                net = pins.get("SI", "")
+            elif cell.startswith("DLL") and pin == "Q":
+                found.append(("lockup", name))
+                net = pins.get("D", "")
+            else:
+                passing = [entry for entry in PASS_CELLS if cell.startswith(entry[0]) and pin == entry[2]]
+                if not passing:
+                    break
+                net = pins.get(passing[0][1], "")
+                inversions += passing[0][3]
+        found.reverse()
+        if net != f"scan_in[{index}]":
+            where = driver.get(net, ("no driver", ""))
+            problems.append(f"chain {index} does not reach scan_in[{index}]: net {net or '(none)'} comes from"
+                            f" {where[0]} {where[1]} after {len(found)} elements")
+            continue
+        if inversions:
+            problems.append(f"chain {index} passes {inversions} inverters between its elements")
+        mismatch = next((position for position, (want, have) in enumerate(zip(expected, found)) if want != have), None)
+        if mismatch is None and len(found) != len(expected):
+            mismatch = min(len(found), len(expected))
+        lockups = sum(1 for kind, _ in found if kind == "lockup")
+        if mismatch is None:
+            say(log, f"order    chain {index}  {len(found) - lockups} flops and {lockups} lockup latches as stitched")
+            continue
+        want = " ".join(expected[mismatch]) if mismatch < len(expected) else "the chain's end"
+        have = " ".join(found[mismatch]) if mismatch < len(found) else "the chain's end"
+        problems.append(f"chain {index} position {mismatch} holds {have}, the stitch report gives {want}")
+    if problems:
+        fail("; ".join(problems))
 
 
 # ============================================================================
@@ -257,7 +358,7 @@ def flush(arguments, log):
 
     # the chains must hold every scan flop
     scan_flops = sum(count for cell, count in cells.items() if cell.startswith("SDF"))
-    other_flops = {cell: count for cell, count in cells.items() if re.match(r"^(DFF|DHL|DLL)", cell)}
+    other_flops = {cell: count for cell, count in cells.items() if re.match(r"^(DFF|DHL)", cell)}
     others = ", ".join(f"{count} {cell}" for cell, count in sorted(other_flops.items())) or "none"
     say(log, f"netlist  {netlist}, {sum(cells.values())} cells, {scan_flops} scan flops, off chains: {others}")
     say(log, f"report   {report}, {len(chains)} chains, {sum(lengths)} flops")
@@ -265,6 +366,13 @@ def flush(arguments, log):
         fail("netlist has no scan flops")
     if sum(lengths) != scan_flops:
         fail(f"chain report holds {sum(lengths)} flops, netlist has {scan_flops} scan flops")
+
+    # The broken-chain cases of the simulation leave the order check out
+    if arguments.no_order:
+        say(log, "order    not checked (--no-order)")
+    else:
+        order_report = pathlib.Path(arguments.order) if arguments.order else report.parent / "scan_order.txt"
+        check_order(netlist, read_order(order_report, chains), log)
 
     sources = write_models(cells, work, log)
 
@@ -323,6 +431,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--order")
+    parser.add_argument("--no-order", action="store_true")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--jobs", type=int, default=4)

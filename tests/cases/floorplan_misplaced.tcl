@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# floorplan_misplaced.tcl : placed design with a turned RAM, stray pin
+# floorplan_misplaced.tcl : turned RAM, stray pin and a die not 2:1
 # ----------------------------------------------------------------------------
 
 # Writes CASE_DIR/detail_place.odb and its floorplan.odb from a good run.
-# check_floorplan must report both faults and fail on it.
+# check_floorplan must report each fault and fail on it.
 
 set source_dir $::env(FLOW_BUILD)
 set case_dir   $::env(CASE_DIR)
@@ -12,6 +12,10 @@ file copy -force $source_dir/floorplan.odb $case_dir/floorplan.odb
 
 read_db $source_dir/detail_place.odb
 set block [ord::get_db_block]
+
+# Die grown by 3.24 um to the east, off 2:1
+set die [$block getDieArea]
+$block setDieArea [odb::Rect x [$die xMin] [$die yMin] [expr {[$die xMax] + round(3.24 * [$block getDbUnitsPerMicron])}] [$die yMax]]
 
 # Capture-in RAM turned back to R0, its pins now facing the west edge
 foreach inst [$block getInsts] {

@@ -79,7 +79,27 @@ def cross_chains(text, flops, chains):
     return reconnect(text, [(si_b[0], si_a[1], si_a[2]), (si_a[0], si_b[1], si_b[2])])
 
 
-CASES = {"skip": skip_flop, "cross": cross_chains}
+# Exchange two neighbouring flops of a chain, each taking the other's place.
+# Length, polarity and pattern still agree, so only the stitch order tells.
+def swap_flops(text, flops, chains, order):
+    chain = chains[0][0]
+    elements = [element for element in order if element[0] == chain]
+    for position in range(10, len(elements) - 2):
+        window = elements[position:position + 3]
+        if all(element[2] == "flop" for element in window):
+            break
+    else:
+        sys.exit(f"no three flops in a row in chain {chain}")
+    first, second, third = (flops[element[4]] for element in window)
+    print(f"swap: chain {chain} positions {position} and {position + 1} exchange {window[0][4]} and {window[1][4]}")
+    return reconnect(text, [
+        (first["SI"][0], second["SI"][1], second["SI"][2]),
+        (second["QN"][0], first["SI"][1], first["SI"][2]),
+        (first["QN"][0], third["SI"][1], third["SI"][2]),
+    ])
+
+
+CASES = {"skip": skip_flop, "cross": cross_chains, "swap": swap_flops}
 
 
 def main():
@@ -87,6 +107,7 @@ def main():
     parser.add_argument("--case", choices=sorted(CASES), required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--order")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -96,7 +117,18 @@ def main():
         match = FIRST.match(line)
         if match:
             chains.append((int(match.group(1)), int(match.group(2)), match.group(3).replace("\\", "")))
-    broken = CASES[arguments.case](text, scan_flops(text), chains)
+    order_path = pathlib.Path(arguments.order or pathlib.Path(arguments.chains).parent / "scan_order.txt")
+    order = []
+    for line in order_path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 5 and not line.startswith("#"):
+            order.append((int(fields[0]), int(fields[1]), fields[2], fields[3], fields[4].replace("\\", "")))
+    if not order:
+        sys.exit(f"{order_path} lists no chain elements")
+    if arguments.case == "swap":
+        broken = swap_flops(text, scan_flops(text), chains, order)
+    else:
+        broken = CASES[arguments.case](text, scan_flops(text), chains)
 
     out = pathlib.Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
