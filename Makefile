@@ -112,6 +112,7 @@ flow-clean:
 include flow/route.mk
 include flow/scan.mk
 include flow/views.mk
+include flow/reports.mk
 
 # ============================================================================
 # Function: bench, mutants, vectors and the four-state check

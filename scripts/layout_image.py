@@ -31,12 +31,20 @@ view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.max_hier()
 
 # A GDS shows the routing layers only; front-end layers and M1 hide them
+# in colours of their own, so that the signal routes show between the straps
+colours = {"M2": 0x3060ff, "M3": 0xe03030, "M4": 0x20a040, "M5": 0xf0a000, "M6": 0xa040c0, "M7": 0x00a0b0}
 if layout_file.endswith(".gds"):
-    shown = ["M%d drawing" % number for number in range(2, 8)] + ["BOUNDARY"]
+    view.set_config("background-color", "#ffffff")
     layer = view.begin_layers()
     while not layer.at_end():
         properties = layer.current()
-        properties.visible = any(name in properties.name for name in shown)
+        shown = [metal for metal in colours if properties.name.endswith(" " + metal + " drawing")]
+        properties.visible = bool(shown)
+        if shown:
+            properties.fill_color = colours[shown[0]]
+            properties.frame_color = colours[shown[0]]
+            properties.dither_pattern = 1
+            properties.transparent = False
         layer.next()
 
 # Frame the die at its own aspect ratio

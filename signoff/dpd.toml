@@ -94,6 +94,13 @@ what   = "constant_output"
 names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "AXI4-Lite responses are OKAY (00) or SLVERR (10), never EXOKAY or DECERR"
 
+# A scan chain passes from one clock tree to the next through a latch that
+# is open while the launching clock is low
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one at each change of clock tree; their output reaches only a scan input"
+
 # Registers are 32-bit words on word addresses
 [[allow]]
 what   = "unread_input"
