@@ -113,6 +113,7 @@ include flow/route.mk
 include flow/scan.mk
 include flow/views.mk
 include flow/reports.mk
+include tests/formal/formal.mk
 
 # ============================================================================
 # Function: bench, mutants, vectors and the four-state check
@@ -183,7 +184,7 @@ signoff-run: $(FLOW_BUILD)/final.gds
 
 # Own checks of what sign-off does not measure, each with its bad input
 OWN_CHECKS := flow-check flow-check-case clock-report clock-report-fails vt-check vt-check-fails \
-              scan-flush scan-flush-fails xprop xprop-fault
+              scan-flush scan-flush-fails xprop xprop-fault formal formal-fails
 
 own-checks:
 	scripts/run_checks.sh $(OWN_CHECKS)
@@ -197,7 +198,8 @@ signoff:
 
 # Function checks with mutants and coverage, the own checks, then the flow
 # through detailed placement with its checks and sign-off's early run
-CI_CHECKS := function coverage vectors-check xprop xprop-fault flow-place flow-check-case flow-stage-faults flow-early
+CI_CHECKS := function coverage vectors-check xprop xprop-fault formal formal-fails \
+             flow-place flow-check-case flow-stage-faults flow-early
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS)

@@ -13,8 +13,8 @@ The plan of the block was reviewed against the requirements by working
 concrete cases through it. The table below keeps each fault that was shown
 with a failing case, its severity, the fix now in the specification and the
 test or run that covers it. Bench runs are named as the testbench names them
-(``+test=NAME``). Rows R12 and R13 come from a second review of the plan, and R14 from the
-testbench.
+(``+test=NAME``). Rows R12 and R13 come from a second review of the plan, R14 from the
+testbench and R15 from the mutant check of sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -146,5 +146,24 @@ testbench.
      - low
      - The interface specification states the outcome: OKAY if the datapath
        side took the transfer before the reset, otherwise SLVERR.
-     - Bench run ``reset_sweep`` (counts the writes taken before the reset;
-       the effect of such a write on the shadow bank is not checked).
+     - Bench run ``reset_sweep``: every word answered OKAY although ``rst_n``
+       fell during its handshake is read back through ``dout`` after a swap,
+       against the reference model (26 of 46 steps OKAY, 8 of them taken by
+       the datapath side before the reset).
+   * - R15
+     - Three mutants of the sign-off draw survived every bench run: bit 1 of
+       the INT2 sum cleared ahead of the rounding constant, ``tag_stage[2]``
+       loaded while ``rst_n`` is applied, and ``scan_clk`` lost at the
+       ``clk_f`` root multiplexer. No run set ``scan_mode``, so the root
+       multiplexers were not tested.
+     - medium
+     - The specification states what holds with ``scan_mode`` at 1 and
+       ``scan_en`` at 0. The other two change no output: the rounding
+       constant 8 has no bits below bit 3, and every reader of
+       ``tag_stage[2]`` is reset with it for at least four ``clk_q`` edges.
+     - Bench run ``registers`` catches the scan clock mutant (``sync_out``
+       after 82 ``scan_clk`` cycles, transfers to the datapath and a swap on
+       ``scan_clk``). ``make formal`` proves the other two equal to the RTL,
+       INT2 for every input and state and the tag registers at the minimum
+       reset length, and ``make formal-fails`` shows each proof failing with
+       bit 3 cleared and with a reset of one ``clk_q`` edge.

@@ -267,10 +267,31 @@ Both resets may be applied in any order and overlap.
 ---------
 
 In the functional mode ``scan_mode`` and ``scan_en`` are 0. In the scan shift
-mode both are 1: the clock multiplexers at the ``clk_f`` and ``aclk`` roots
-select ``scan_clk``, the root ICGs are held open by ``scan_mode`` on their test
-enable, and the functional clock gates by ``scan_en``. Eight scan chains run
-from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+mode both are 1, the functional clock gates are held open by ``scan_en``, and
+eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+
+Whenever ``scan_mode`` is 1, every clock root takes ``scan_clk``. The
+multiplexers at the ``clk_f`` and ``aclk`` roots select it, and the root ICGs
+are held open by ``scan_mode`` on their test enable, so ``clk_h`` and ``clk_q``
+are not divided. Every register outside the functional clock gates then
+takes one edge per ``scan_clk`` cycle. ``scan_mode`` must change only while ``clk_f``, ``aclk``
+and ``scan_clk`` are low, because the root multiplexers are not glitch-free.
+
+With ``scan_mode`` at 1 and ``scan_en`` at 0, as in the capture cycles of a
+scan test, the registers load their functional inputs. The following can then
+be relied on:
+
+* ``rst_n`` and ``aresetn`` act as in the functional mode and are released by
+  ``scan_clk``.
+* A sync on ``sync_in`` reaches ``sync_out`` after exactly ``L`` ``scan_clk``
+  cycles, because the sync chain holds only ``clk_f`` registers.
+* Register reads and writes complete, transfers to the datapath included, and
+  a swap requested by ``COMMAND.SWAP`` changes ``STATUS.ACTIVE_BANK`` at the
+  next sync.
+
+``dout``, the correction, the capture records and the other ``STATUS`` bits
+are not defined in this state, because the ``clk_h`` and ``clk_q`` stages run
+at the ``clk_f`` rate. It is not one of the two timed modes.
 
 4 Latency
 =========

@@ -76,6 +76,9 @@ module dpd_tb;
   localparam realtime AXI_SAMPLE_NS = 0.2;
   localparam int      AXI_TIMEOUT   = 2000;
 
+  // scan_clk at its specified 100 MHz
+  localparam realtime SCAN_PERIOD_NS = 10.0;
+
   localparam int HISTORY         = 1024;
   localparam int VECTOR_DEPTH    = 16384;
   localparam int ACTION_DEPTH    = 2048;
@@ -155,13 +158,23 @@ module dpd_tb;
 
   real period_ns;
 
+  // clk_f and aclk are held low while the scan clock check runs. Their edge
+  // grid keeps going, so the functional clocks resume in phase.
+  bit functional_clocks_stopped;
+  bit scan_clock_running;
+
+  initial begin
+    functional_clocks_stopped = 0;
+    scan_clock_running = 0;
+  end
+
   initial begin
     period_ns = 0.904224;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_f = 1'b0;
     forever begin
       #(period_ns / 2.0);
-      clk_f = ~clk_f;
+      clk_f = !clk_f && !functional_clocks_stopped;
     end
   end
 
@@ -169,7 +182,7 @@ module dpd_tb;
     aclk = 1'b0;
     #(ACLK_START);
     forever begin
-      aclk = 1'b1;
+      aclk = !functional_clocks_stopped;
       #(ACLK_HIGH_NS);
       aclk = 1'b0;
       #(ACLK_LOW_NS);
@@ -178,10 +191,22 @@ module dpd_tb;
 
   initial begin
     scan_clk = 1'b0;
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = !scan_clk && scan_clock_running;
+    end
+  end
+
+  initial begin
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
   end
+
+  // The AXI master and monitor follow the clock that the aclk root selects
+  logic bus_clock;
+
+  assign bus_clock = scan_mode ? scan_clk : aclk;
 
   // ==========================================================================
   // Reference and bench state
@@ -712,7 +737,7 @@ module dpd_tb;
   endtask
 
   task automatic wait_aclk(int count);
-    repeat (count) @(negedge aclk);
+    repeat (count) @(negedge bus_clock);
   endtask
 
   task automatic wait_sample(longint n);
@@ -836,7 +861,7 @@ module dpd_tb;
     end
   end
 
-  always @(negedge aclk) begin
+  always @(negedge bus_clock) begin
     #(AXI_SAMPLE_NS);
     if (checking && aresetn === 1'b0) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
@@ -912,7 +937,7 @@ module dpd_tb;
     completed = 0;
     response = 2'bxx;
     waited = 0;
-    @(negedge aclk);
+    @(negedge bus_clock);
     epoch = reset_epoch_a;
     write_outstanding = 1;
     write_answered_at = 0;
@@ -931,7 +956,7 @@ module dpd_tb;
       b_response = s_axi_bresp;
       if (b_now) write_answered_at = $realtime - AXI_SAMPLE_NS + ACLK_LOW_NS;
       if (b_now && !(aw_done || aw_now) && !(w_done || w_now)) fail("write response before the request");
-      @(negedge aclk);
+      @(negedge bus_clock);
       if (epoch != reset_epoch_a) break;
       aw_done = aw_done || aw_now;
       w_done = w_done || w_now;
@@ -969,7 +994,7 @@ module dpd_tb;
     response = 2'bxx;
     data = 'x;
     waited = 0;
-    @(negedge aclk);
+    @(negedge bus_clock);
     epoch = reset_epoch_a;
     read_outstanding = 1;
     s_axi_araddr = address;
@@ -983,7 +1008,7 @@ module dpd_tb;
       r_data = s_axi_rdata;
       r_response = s_axi_rresp;
       if (r_now && !(ar_done || ar_now)) fail("read response before the request");
-      @(negedge aclk);
+      @(negedge bus_clock);
       if (epoch != reset_epoch_a) break;
       ar_done = ar_done || ar_now;
       if (r_wait > 0) r_wait--;
@@ -1038,7 +1063,8 @@ module dpd_tb;
           staging_lower = data;
         end
       end else if (response == OKAY) begin
-        if (staging_unknown || epoch_f != reset_epoch_f) begin
+        // OKAY across rst_n: the datapath side took the word before the reset
+        if (staging_unknown) begin
           reference.forget_word(engine, shadow, index);
         end else if (!staging_valid || staging_engine != engine || staging_index != index) begin
           fail($sformatf("upper half at %h accepted without a matching staged lower half", address));
@@ -1593,6 +1619,10 @@ module dpd_tb;
   // reset_sweep
   // ==========================================================================
 
+  // Table entries of the rst_n sweep, and the tone amplitude that reads them
+  localparam int SWEEP_ENTRIES  = 48;
+  localparam int SWEEP_TONE_TOP = 6400;
+
   // Cycles of aclk from the start of an upper-half write to its response
   task automatic handshake_length(output int length);
     logic [1:0] response;
@@ -1608,6 +1638,7 @@ module dpd_tb;
   task automatic test_reset_sweep();
     logic [1:0] response;
     logic [31:0] status;
+    logic [63:0] word;
     bit completed;
     bit presented;
     bit answered;
@@ -1626,15 +1657,19 @@ module dpd_tb;
     handshake_length(length);
     steps = 2 * (length + 3);
     $display("table write handshake %0d aclk cycles, sweep of %0d clk_f steps", length, steps);
+    require(steps <= SWEEP_ENTRIES, "rst_n sweep longer than its table entries");
+
+    // Known shadow words around the swept ones
+    load_tables(0, SWEEP_ENTRIES + 15, 12000);
 
     // rst_n in each clk_f cycle of the handshake
     okay_count = 0;
     error_count = 0;
     for (int k = 0; k < steps; k++) begin
-      entry = k % 64;
-      write_expect(table_address(1, entry, 0), 32'(k), OKAY, "sweep lower half");
+      word = random_word(16000);
+      write_expect(table_address(1, k, 0), word[31:0], OKAY, "sweep lower half");
       fork
-        axi_write(table_address(1, entry, 1), 32'(k), 4'hF, response, completed);
+        axi_write(table_address(1, k, 1), word[63:32], 4'hF, response, completed);
         begin
           @(negedge aclk);
           #(period_ns * real'(k) + period_ns / 4.0);
@@ -1650,25 +1685,43 @@ module dpd_tb;
       join
       require(completed, "write lost over rst_n");
       // The aclk side sees rst_n only through its synchronizer, so a write that
-      // the datapath side took before the reset is answered OKAY (interface,
-      // section 5). Any other answer than OKAY or SLVERR fails.
-      if (!answered && !presented && response != SLVERR && response != OKAY) begin
-        fail($sformatf("step %0d: write in flight when rst_n fell answered %b", k, response));
-      end
+      // the datapath side took before the reset is answered OKAY, and the
+      // reference then holds its word in the shadow bank.
+      if (response != SLVERR && response != OKAY) fail($sformatf("step %0d: write answered %b", k, response));
       if (!answered && !presented && response == OKAY) taken_count++;
       if (response == OKAY) okay_count++;
       else error_count++;
       wait_aclk(8);
-      write_expect(table_address(1, entry, 0), 32'(k), OKAY, "lower half after rst_n");
-      write_expect(table_address(1, entry, 1), 32'(k), OKAY, "upper half after rst_n");
+
+      // A rejected word may or may not be in the RAM
+      if (response == SLVERR) write_word(1, k, word);
     end
     $display("rst_n sweep: %0d OKAY (%0d taken before the reset), %0d SLVERR", okay_count, taken_count, error_count);
-    require(error_count > 0 && okay_count > 0, "rst_n sweep did not span the handshake");
+    require(error_count > 0 && taken_count > 0, "rst_n sweep did not span the handshake");
 
-    // Correction on, then aresetn in each clk_f cycle of a shadow write
+    // Swap to the swept bank, and a tone rising in amplitude reads every
+    // swept entry, so that dout shows each word that was answered OKAY.
     wait_datapath_ready();
     send_sync(-1);
-    activate(0, 63, 16000);
+    write_okay(ADDRESS_CONTROL, 32'h1);
+    write_okay(ADDRESS_COMMAND, 32'h1);
+    send_sync(0);
+    wait_swap_done();
+    reference.clear_usage();
+    source = SOURCE_TONE;
+    tone_step[0] = 2.0 * 3.14159265358979 / 97.0;
+    for (int amplitude = 0; amplitude <= SWEEP_TONE_TOP; amplitude += 2) begin
+      source_amplitude = amplitude;
+      wait_cycles(1);
+    end
+    source = SOURCE_RANDOM;
+    source_amplitude = 2400;
+    wait_cycles(LATENCY + 8);
+    for (int k = 0; k < steps; k++) begin
+      check_used(1, 1, k);
+    end
+
+    // aresetn in each clk_f cycle of a shadow write, with the correction on
     okay_count = 0;
     error_count = 0;
     for (int k = 0; k < steps; k++) begin
@@ -1964,6 +2017,84 @@ module dpd_tb;
   endtask
 
   // ==========================================================================
+  // Root multiplexers in scan mode, scan_en low
+  // ==========================================================================
+
+  longint scan_cycle;
+
+  initial scan_cycle = 0;
+
+  always @(posedge scan_clk) begin
+    scan_cycle = scan_cycle + 1;
+  end
+
+  task automatic wait_scan_cycles(int count);
+    repeat (count) @(negedge scan_clk);
+  endtask
+
+  // Every root takes scan_clk and the root ICGs stay open, so each domain
+  // advances once per scan_clk cycle: a sync reaches sync_out after L of them.
+  task automatic check_scan_clocks();
+    logic [31:0] status;
+    longint taken;
+    int measured;
+
+    functional_clocks_stopped = 1;
+    scan_mode = 1'b1;
+    scan_clock_running = 1;
+    assert_datapath_reset();
+    assert_axi_reset();
+    wait_scan_cycles(RESET_F_CYCLES);
+    release_axi_reset();
+    wait_scan_cycles(2);
+    release_datapath_reset();
+
+    // aclk root
+    read_check(ADDRESS_ID, ID_VALUE, "ID on scan_clk");
+    write_okay(ADDRESS_NCO_FREQ, 32'h0135_79BD);
+    read_check(ADDRESS_NCO_FREQ, 32'h0135_79BD, "NCO_FREQ on scan_clk");
+
+    // clk_f root and the clk_h side of the transfer handshake
+    wait_datapath_ready();
+    write_okay(ADDRESS_CONTROL, 32'h1);
+    read_check(ADDRESS_CONTROL, 32'h1, "CONTROL on scan_clk");
+    write_okay(ADDRESS_COMMAND, 32'h1);
+
+    // Sync chain on clk_f registers
+    @(negedge scan_clk);
+    sync_in = 1'b1;
+    taken = scan_cycle + 1;
+    @(negedge scan_clk);
+    sync_in = 1'b0;
+    while (sync_out !== 1'b1 && scan_cycle < taken + LATENCY + 8) begin
+      require(sync_out === 1'b0, "sync_out unknown on scan_clk");
+      @(negedge scan_clk);
+    end
+    require(sync_out === 1'b1, "sync_in did not reach sync_out on scan_clk");
+    measured = int'(scan_cycle - taken) + 1;
+    $display("scan_clk: sync_in to sync_out in %0d scan_clk cycles", measured);
+    require(measured == LATENCY, $sformatf("sync_out after %0d scan_clk cycles, specified %0d", measured, LATENCY));
+    @(negedge scan_clk);
+    require(sync_out === 1'b0, "sync_out longer than one scan_clk cycle");
+
+    // clk_q: the swap acts at the sync
+    status = '0;
+    for (int poll = 0; poll < 20 && !status[STATUS_ACTIVE_BANK]; poll++) begin
+      read_status(status);
+    end
+    require(status[STATUS_ACTIVE_BANK], "swap did not act on scan_clk");
+
+    // Functional mode again, from both resets
+    assert_datapath_reset();
+    assert_axi_reset();
+    wait_scan_cycles(RESET_F_CYCLES);
+    scan_clock_running = 0;
+    wait (scan_clk === 1'b0);
+    scan_mode = 1'b0;
+    functional_clocks_stopped = 0;
+  endtask
+
+  // ==========================================================================
   // registers
   // ==========================================================================
 
@@ -1977,6 +2108,7 @@ module dpd_tb;
     logic [15:0] unmapped [8];
     logic [3:0] strobes [4];
 
+    check_scan_clocks();
     power_up();
     source = SOURCE_RANDOM;
     source_amplitude = 20000;
@@ -2103,7 +2235,8 @@ module dpd_tb;
   //   reset_both   both resets from an unreset start and from a busy state, in
   //                either order and overlapping
   //   reset_sweep  rst_n, then aresetn, asserted in each clk_f cycle across the
-  //                handshake of a table write
+  //                handshake of a table write; every word answered OKAY over
+  //                rst_n is read back through dout after a swap
   //   tables       staging rules, swap with writes pending, repeated swap
   //                command, the retried lower half across a swap, full loads,
   //                a second swap command stepped across the sync of the first
@@ -2112,8 +2245,11 @@ module dpd_tb;
   //   saturation   full-scale input patterns with extreme gains
   //   offset       carrier offset changed between syncs and written twice,
   //                then the correction disabled, against the model's vectors
-  //   registers    ID, LATENCY, CONFIG, reset values, unmapped addresses, write
-  //                strobes, write-only reads, W1C, read and write together
+  //   registers    first, in scan mode with scan_en low, every root on scan_clk:
+  //                register and datapath transfers, a sync to sync_out in L
+  //                scan_clk cycles, a swap; then ID, LATENCY, CONFIG, reset
+  //                values, unmapped addresses, write strobes, write-only
+  //                reads, W1C, read and write together
   //
   // Review findings and where they are checked
   //
@@ -2130,24 +2266,16 @@ module dpd_tb;
   //   R11  capture
   //   R12  workload, tables (four basis terms per sample against the model)
   //   R13  tables (retried lower half across a swap)
+  //   R14  reset_sweep (words taken just before rst_n, seen after a swap)
   //   R1, R2, R8 concern layout and clocks and have no bench run.
   //
-  // Mutants that change no port behaviour
+  // Mutants settled outside the usual runs
   //
-  //   INT2 sum, bit 1 ahead of the rounding constant: the constant 8 has no
-  //   bits below bit 3, so bits [2:0] of the sum never carry into the bits
-  //   [20:4] that form the result.
-  //   Sync tags, tag_stage[2] loaded while reset is applied: tag_stage[1] is
-  //   cleared at the first clk_q edge of a reset and tag_stage[2] at the
-  //   second, and every register that reads tag_stage[2] is cleared by the same
-  //   reset. The root gates are held open during a reset of the minimum length,
-  //   which gives at least eight clk_q edges, so the state after it is the same.
-  //   Scan clock lost at the clk_f root multiplexer: scan_clk reaches the clk_f
-  //   registers only in shift mode, where the specification defines nothing but
-  //   the scan chains. The chains exist in the netlist alone (scan_out is tied
-  //   low in the RTL), and there every register shifts its chain instead of
-  //   loading its functional input, so no port shows clk_f behaviour that RTL
-  //   and netlist share. No functional state after shifting is specified.
+  //   INT2 sum, bit 1 cleared ahead of the rounding constant: equal to the RTL
+  //   by proof (make formal, INT2 rounding).
+  //   tag_stage[2] loaded while reset is applied: equal to the RTL at the
+  //   minimum reset length by proof (make formal, tag reset).
+  //   scan_clk lost at the clk_f root multiplexer: registers, scan_clk part.
 
   initial begin
     int seed;
