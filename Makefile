@@ -184,7 +184,8 @@ signoff-run: $(FLOW_BUILD)/final.gds
 
 # Own checks of what sign-off does not measure, each with its bad input
 OWN_CHECKS := flow-check flow-check-case clock-report clock-report-fails vt-check vt-check-fails \
-              scan-flush scan-flush-fails xprop xprop-fault formal formal-fails
+              scan-flush scan-flush-fails xprop xprop-fault formal formal-fails \
+              handoff-sdc-check handoff-sdc-check-fails liberty-check liberty-check-fails
 
 own-checks:
 	scripts/run_checks.sh $(OWN_CHECKS)

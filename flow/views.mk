@@ -1,16 +1,19 @@
 # ----------------------------------------------------------------------------
-# views.mk : hand-off views and the SLVT share check
+# views.mk : hand-off views, their checks and the SLVT share check
 # ----------------------------------------------------------------------------
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
-VIEWS_DIR    ?= $(FLOW_BUILD)/views
-VIEWS_SCRIPT := scripts/write_views.tcl
-VIEWS_FILES  := dpd.gds dpd.lef dpd_slow.lib dpd_fast.lib dpd_slow.spef dpd_fast.spef dpd.v dpd.sdc
-VIEWS        := $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
-VIEWS_INPUTS := $(FLOW_BUILD)/final.odb $(VIEWS_SCRIPT) $(FLOW_COMMON)
+VIEWS_DIR      ?= $(FLOW_BUILD)/views
+VIEWS_SCRIPT   := scripts/write_views.tcl
+HANDOFF_SCRIPT := scripts/write_handoff_sdc.tcl
+ICG_LIBRARIES  := scripts/open_icg_libraries.tcl
+VIEWS_FILES    := dpd.gds dpd.lef dpd_slow.lib dpd_fast.lib dpd_slow.spef dpd_fast.spef dpd.v \
+                  dpd_func.sdc dpd_shift.sdc
+VIEWS          := $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+VIEWS_INPUTS   := $(FLOW_BUILD)/final.odb $(VIEWS_SCRIPT) $(FLOW_COMMON)
 
 .PHONY: views views-list $(VIEWS_FILES) vt-check vt-check-fails
 
@@ -45,9 +48,84 @@ $(VIEWS_DIR)/dpd.v: $(FLOW_BUILD)/final.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/dpd.sdc: constraints/func.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# Self-contained SDC of a mode, one openroad session on both corners'
+# parasitics, so that each budget names its reference register
+$(VIEWS_DIR)/dpd_%.sdc: constraints/%.sdc $(FLOW_BUILD)/final.odb $(VIEWS_DIR)/dpd_slow.spef \
+        $(VIEWS_DIR)/dpd_fast.spef $(HANDOFF_SCRIPT) $(ICG_LIBRARIES) $(FLOW_COMMON)
+	@mkdir -p $(VIEWS_DIR)/logs
+	FLOW_BUILD=$(FLOW_BUILD) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_MODE=$* \
+	    $(OPENROAD_RUN) $(HANDOFF_SCRIPT) 2>&1 | tee $(VIEWS_DIR)/logs/handoff_$*.log
+
+# ============================================================================
+# Hand-off SDC and timing model checks
+# ============================================================================
+
+STA_RUN         := sta -no_init -no_splash -exit -threads $(NUM_CORES)
+VIEWS_CHECKS    ?= $(VIEWS_DIR)/checks
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_CHECK   := scripts/check_handoff_sdc.tcl
+LIBERTY_CHECK   := scripts/check_liberty_model.tcl
+HANDOFF_VIEWS   := $(addprefix $(VIEWS_DIR)/,dpd.v dpd_slow.spef dpd_fast.spef dpd_func.sdc dpd_shift.sdc)
+HANDOFF_CASE    := $(VIEWS_CHECKS)/cases/handoff_budget_shifted
+LIBERTY_CASE    := $(VIEWS_CHECKS)/cases/liberty_arc_shifted
+
+.PHONY: handoff-sdc-check handoff-sdc-check-fails liberty-check liberty-check-fails
+
+# Port group slacks of each hand-off SDC, read without the sign-off helper,
+# against sign-off's timing of the same layout in HANDOFF_SIGNOFF, both
+# modes at both corners. The func sessions also write the flat figures that
+# liberty-check compares against.
+handoff-sdc-check: $(HANDOFF_VIEWS) $(HANDOFF_CHECK) $(ICG_LIBRARIES)
+	@mkdir -p $(VIEWS_CHECKS)
+	status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        log=$(VIEWS_CHECKS)/handoff_$${mode}_$$corner.log; \
+	        CHECK_MODE=$$mode CHECK_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEWS_CHECKS) \
+	            SIGNOFF_OUT=$(HANDOFF_SIGNOFF) $(STA_RUN) $(HANDOFF_CHECK) > $$log 2>&1 || status=1; \
+	        grep -E "^(mode|func|shift|HANDOFF) " $$log || tail -n 5 $$log; \
+	    done; \
+	done; \
+	exit $$status
+
+# The check must fail on a hand-off SDC whose din setup budget is 20 ps later
+handoff-sdc-check-fails: $(HANDOFF_VIEWS) $(HANDOFF_CHECK) tests/cases/handoff_budget_shifted.tcl
+	@mkdir -p $(HANDOFF_CASE)
+	tclsh tests/cases/handoff_budget_shifted.tcl $(VIEWS_DIR)/dpd_func.sdc $(HANDOFF_CASE)/dpd_func.sdc
+	if CHECK_MODE=func CHECK_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(HANDOFF_CASE) \
+	    HANDOFF_SDC=$(HANDOFF_CASE)/dpd_func.sdc SIGNOFF_OUT=$(HANDOFF_SIGNOFF) \
+	    $(STA_RUN) $(HANDOFF_CHECK) > $(HANDOFF_CASE)/check.log 2>&1; then \
+	    echo "check_handoff_sdc passed a din budget 20 ps later"; exit 1; fi
+	grep "HANDOFF MISS: func slow setup west_in" $(HANDOFF_CASE)/check.log
+	grep "HANDOFF CHECK FAIL" $(HANDOFF_CASE)/check.log
+
+# Each timing model in a wrapper with the hand-off func budgets, against the
+# flat timing of its corner from handoff-sdc-check
+liberty-check: handoff-sdc-check $(VIEWS_DIR)/dpd_slow.lib $(VIEWS_DIR)/dpd_fast.lib $(LIBERTY_CHECK)
+	status=0; \
+	for corner in slow fast; do \
+	    log=$(VIEWS_CHECKS)/liberty_$$corner.log; \
+	    CHECK_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEWS_CHECKS) \
+	        $(STA_RUN) $(LIBERTY_CHECK) > $$log 2>&1 || status=1; \
+	    grep -E "^(corner|slow|fast|LIBERTY) " $$log || tail -n 5 $$log; \
+	done; \
+	exit $$status
+
+$(VIEWS_CHECKS)/flat_%.tsv:
+	@echo "$@ is written by make handoff-sdc-check"; exit 1
+
+# The check must fail on a copy of the slow model whose din[0] setup
+# constraint is 30 ps larger
+liberty-check-fails: $(VIEWS_DIR)/dpd_slow.lib $(VIEWS_CHECKS)/flat_slow.tsv $(LIBERTY_CHECK) \
+        tests/cases/liberty_arc_shifted.tcl
+	@mkdir -p $(LIBERTY_CASE)
+	tclsh tests/cases/liberty_arc_shifted.tcl $(VIEWS_DIR)/dpd_slow.lib $(LIBERTY_CASE)/dpd_slow.lib
+	if CHECK_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(LIBERTY_CASE) \
+	    LIBERTY_MODEL=$(LIBERTY_CASE)/dpd_slow.lib FLAT_FIGURES=$(VIEWS_CHECKS)/flat_slow.tsv \
+	    $(STA_RUN) $(LIBERTY_CHECK) > $(LIBERTY_CASE)/check.log 2>&1; then \
+	    echo "check_liberty_model passed a din[0] setup arc 30 ps larger"; exit 1; fi
+	grep "LIBERTY MISS: slow setup din\[0\]" $(LIBERTY_CASE)/check.log
+	grep "LIBERTY CHECK FAIL" $(LIBERTY_CASE)/check.log
 
 # ============================================================================
 # SLVT share
