@@ -59,13 +59,100 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set rewired {}
+
+# ============================================================================
+# Output ports off the hold chains
+# ============================================================================
+
+# The register behind an output port often feeds a register of its own
+# or of clk_h from the same net, and the hold buffers of that path then
+# sit ahead of the port too (ten on dout[13] in flow-r9, 200 ps at the slow
+# corner). Each output port whose setup slack is short of the margin gets a
+# driver of its own from the register, with the chain's polarity.
+proc port_source {net} {
+    set inversions 0
+    for {set step 0} {$step < 32} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return {} }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "SDF*" $master]} { return [list $net $inversions $inst] }
+        if {![regexp {^(BUF|INV)} $master]} { return {} }
+        if {[string match "INV*" $master]} { incr inversions }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+
+if {$mode eq "func"} {
+    set port_margin 100
+    foreach port [get_ports {dout[*] sync_out}] {
+        set slack [get_property $port slack_max]
+        if {$slack >= $port_margin} continue
+        set bterm  [$block findBTerm [get_full_name $port]]
+        set buffer ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+        }
+        if {$buffer eq "" || ![string match "BUF*" [[$buffer getMaster] getName]]} continue
+        set input [$buffer findITerm A]
+        lassign [port_source [$input getNet]] source inversions register
+        if {$source eq "" || $source eq [$input getNet]} continue
+        set cell [expr {$inversions % 2 ? "INVx2_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+        set name port_drive_[regsub -all {[^A-Za-z0-9]} [get_full_name $port] _]
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+        $driver setLocation {*}[$register getLocation]
+        $driver setPlacementStatus PLACED
+        set old_net [$input getNet]
+        set new_net [odb::dbNet_create $block ${name}_net]
+        [$driver findITerm A] connect $source
+        [$driver findITerm Y] connect $new_net
+        $input disconnect
+        $input connect $new_net
+        lappend rewired $old_net $source
+        puts [format "FLOW: %s setup %.1f ps, driven by %s from %s" \
+            [get_full_name $port] $slack $name [$register getName]]
+    }
+    global_connect
+}
+
+# ============================================================================
+# Hold
+# ============================================================================
+
 repair_timing -hold -hold_margin 7 -max_utilization 70
+
+# The repair leaves some endpoints short of the margin (28 found and 3
+# buffers inserted in flow-r9). Each of them gets a buffer at its load pin.
+for {set round 0} {$round < 3} {incr round} {
+    set short {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 7 \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        lappend short $pin
+    }
+    if {![llength $short]} break
+    foreach pin $short {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+            -buffer_name eco_hold_$mode -net_name eco_hold_$mode
+    }
+    puts "FLOW: round $round buffered [llength $short] endpoints short of the hold margin"
+}
 global_connect
 detailed_placement
 if {[catch {check_placement -verbose} message]} { flow_fail "placement is not legal: $message" }
 
-# Nets of new and moved cells lose their wires and are routed again
+# Nets of new and moved cells lose their wires and are routed again, with
+# the nets whose loads were moved to a port driver
 set touched {}
+foreach net $rewired {
+    dict set touched [$net getName] $net
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
@@ -131,4 +218,5 @@ foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 10 \
         -group_path_count 100000 -endpoint_path_count 1] {
     dict set near [get_full_name [get_property $path endpoint]] 1
 }
-puts "FLOW: $stage $mode hold endpoints under 10 ps at the fast corner: [dict size $near]"
+puts [format "FLOW: %s %s worst hold slack %.1f ps at the fast corner, %d endpoints under 10 ps" \
+    $stage $mode [sta::time_sta_ui [sta::worst_slack_cmd min]] [dict size $near]]

@@ -14,7 +14,7 @@ SIGNOFF_OUT     ?= build/signoff/dpd
 SIGNOFF_CONFIG  ?= signoff/dpd.toml
 REPORTS_OPENROAD = openroad -no_init -no_splash -exit -threads $(REPORTS_THREADS)
 
-.PHONY: path-report unit-map unit-images power-breakdown power-breakdown-fails
+.PHONY: path-report unit-map unit-images power-breakdown power-breakdown-fails pin-map
 
 # ============================================================================
 # Worst paths
@@ -92,3 +92,12 @@ power-breakdown-fails: unit-map
 	    > $(POWER_CASE)/check.log 2>&1; then \
 	    echo "power_breakdown passed a truncated power table"; exit 1; fi
 	grep "POWER BREAKDOWN FAIL: .*instances.tsv line [0-9]*: " $(POWER_CASE)/check.log
+
+# ============================================================================
+# Pin map
+# ============================================================================
+
+pin-map:
+	@mkdir -p $(REPORTS_DIR) $(RUNS_DIR)
+	PIN_ODB=$(FLOW_BUILD)/final.odb PIN_MAP=$(REPORTS_DIR)/pin_map.txt $(REPORTS_OPENROAD) scripts/pin_map.tcl
+	cp $(REPORTS_DIR)/pin_map.txt $(RUNS_DIR)/
