@@ -14,7 +14,8 @@ concrete cases through it. The table below keeps each fault that was shown
 with a failing case, its severity, the fix now in the specification and the
 test or run that covers it. Bench runs are named as the testbench names them
 (``+test=NAME``). Rows R12 and R13 come from a second review of the plan, R14 from the
-testbench and R15 from the mutant check of sign-off.
+testbench, R15 from the mutant check of sign-off, and R16 to R19 from a
+reading of the signed-off block as an integrator takes it.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +34,9 @@ testbench and R15 from the mutant check of sign-off.
      - ``clk_h`` and ``clk_q`` are ICG-gated copies of ``clk_f`` at the root,
        declared as generated clocks with edges, one ICG of extra insertion.
      - Skew at every crossing register pair on the routed and extracted
-       database (own clock report, both corners): 72.5 ps clk_f/clk_h,
-       30.8 ps clk_f/clk_q and 45.1 ps clk_h/clk_q at the slow corner,
-       42.3, 16.3 and 23.0 ps at the fast corner (run flow-r7).
+       database (own clock report, both corners): 70.7 ps clk_f/clk_h,
+       43.2 ps clk_f/clk_q and 35.9 ps clk_h/clk_q at the slow corner,
+       40.9, 24.9 and 23.3 ps at the fast corner (run flow-r10).
    * - R2
      - Scan multiplexers behind the divider take 120 to 165 ps out of the
        ``clk_h`` and ``clk_q`` trees in shift mode only, breaking the crossing
@@ -167,3 +168,47 @@ testbench and R15 from the mutant check of sign-off.
        INT2 for every input and state and the tag registers at the minimum
        reset length, and ``make formal-fails`` shows each proof failing with
        bit 3 cleared and with a reset of one ``clk_q`` edge.
+   * - R16
+     - The die was 211.68 x 108.00 um (1.96:1) around a 2:1 core, while the
+       parent places the die, and the floorplan check judged the core alone.
+     - medium
+     - Die margins of 2.16 um south, 0.54 um north and 2.70 um east and
+       west give a 2:1 die of 212.76 x 106.38 um (22,633 um2) with the same
+       core and rows. The floorplan check judges the die's aspect too.
+     - ``flow-check`` on flow-r10 (die aspect 2.000), and
+       ``flow-check-case`` with a die grown 3.24 um east, which it fails.
+       Sign-off's die area goal (at most 22,900 um2).
+   * - R17
+     - Scan chains followed the clock domains, so their lengths ran from
+       314 to 964 flops against a mean of 778.5, and shift time followed the
+       longest. The scan flush did not check the order of the flops.
+     - low
+     - The domains are laid end to end and cut into eight chains of 778 or
+       779 flops, with a lockup latch on the launching tree at each of the
+       three changes of tree (specification, scan chains). The flow writes
+       the order of every chain, and the flush traces the netlist against
+       it.
+     - ``flow-check`` (longest chain 0.06% over the mean, a latch at every
+       change of tree) and ``scan-flush`` on flow-r10; ``scan-flush-fails``
+       with two exchanged flops. Shift hold through the latches in sign-off.
+   * - R18
+     - After the hold ECO, shift hold at the fast corner was +1.2 ps against
+       the ECO's 5 ps margin: the ECO repaired func only, and the shift paths
+       were last repaired on placement estimates.
+     - medium
+     - A shift round follows the func round of the ECO, on parasitics
+       extracted in a session of its own, with the shift SDC read with
+       ``scan_mode`` free so that its port budgets count from sign-off's
+       reference.
+     - Sign-off of flow-r10: hold +5.05 ps in func and in shift at the fast
+       corner (a RAM write data pin, an estimate on the RAM model), 146 and
+       162 endpoints under +10 ps.
+   * - R19
+     - With hold met in both modes (flow-r9), setup at ``dout[13]`` fell to
+       +44.2 ps: the hold buffers of the paths from the ``dout`` register to
+       its own, ``clk_h`` and scan loads sat ahead of the port (ten, 200 ps
+       at the slow corner), while the port had 145 ps of hold.
+     - medium
+     - The func ECO round drives each ``dout`` or ``sync_out`` port with less
+       than 100 ps of setup from its register through a cell of its own.
+     - Sign-off of flow-r10: setup +99.9 ps in func at the slow corner.

@@ -12,36 +12,63 @@ DPD actuator ``dpd``: integration
 One ``dpd`` sits in each of the eight transmit chains, between crest-factor
 reduction on its west edge and the DAC framer on its east edge. The register
 interface is on the north edge and the clocks, resets and scan pins are on the
-south edge. The block is twice as wide as tall (207.36 x 103.68 um core) and
-its supplies are the M7 straps of its own grid.
+south edge. The die is 212.76 x 106.38 um (22,633 um2), twice as wide as tall
+around a 207.36 x 103.68 um core, and its supplies are the M7 straps of its
+own grid. Every figure in these notes comes from run flow-r10 (commit
+439d332) and its sign-off run unless it names another.
 
-2 Clocks and resets
+2 Pins
+======
+
+The signal pins lie on the die edge as the table below gives, with their
+positions along the edge from the south-west corner of the die
+(``runs/pin_map.txt``, written by ``make pin-map``). Each bus is in bit order.
+
+=======  ======================================  =====  =====================
+Edge     Pins                                    Layer  Position (um)
+=======  ======================================  =====  =====================
+West     ``sync_in``, ``din[31:0]``              M4     y 42.88 to 45.95
+North    ``s_axi_*`` (AXI4-Lite)                 M5     x 123.99 to 138.88
+North    ``s_axi_bresp[0]``, ``s_axi_rresp[0]``  M5     x 73.88 and 73.98
+         (tied low)
+East     ``sync_out``, ``dout[31:0]``            M4     y 58.43 to 61.50
+South    ``scan_out[7:0]``, ``scan_en``,         M5     x 88.38 to 89.92
+         ``scan_in[7:0]``
+South    ``clk_f``, ``aclk``, ``scan_clk``,      M5     x 107.87 to 108.35
+         ``rst_n``, ``aresetn``, ``scan_mode``
+=======  ======================================  =====  =====================
+
+3 Clocks and resets
 ===================
 
 The chip provides ``clk_f`` (1105.92 MHz), ``aclk`` (552.96 MHz, asynchronous
-to ``clk_f``) and ``scan_clk`` (100 MHz, shift only). ``clk_h`` and ``clk_q``
+to ``clk_f``) and ``scan_clk`` (100 MHz, scan only). ``clk_h`` and ``clk_q``
 are made inside the block. The clock trees of the block are built for an
 insertion delay of 350 ps on ``clk_f`` and 420 ps on ``clk_h`` and ``clk_q``,
 so that the neighbours' trees can be balanced to them. The ``aclk`` tree is
 built to the ``clk_h`` mean, because both hang on ``scan_clk`` in shift.
 
 The table below gives the mean insertion measured on the final database with
-extracted parasitics (run flow-r8).
+extracted parasitics. The RAMs hang on the ``clk_h`` tree, and their
+insertion is an estimate, because their clock pins are timed on a
+typical-only model.
 
-=========  ===========  ===========
-Clock      Slow corner  Fast corner
-=========  ===========  ===========
-``clk_f``  351.6 ps     204.9 ps
-``clk_h``  425.3 ps     248.6 ps
-``clk_q``  412.6 ps     240.0 ps
-``aclk``   440.1 ps     259.1 ps
-=========  ===========  ===========
-
+================  ===========  ===========
+Clock             Slow corner  Fast corner
+================  ===========  ===========
+``clk_f``         362.2 ps     210.5 ps
+``clk_h``         430.7 ps     251.7 ps
+``clk_h``, RAMs   436.4 ps     251.4 ps
+``clk_q``         423.0 ps     245.7 ps
+``aclk``          441.4 ps     259.8 ps
+================  ===========  ===========
 
 ``rst_n`` and ``aresetn`` are active low and asynchronous. Each must be held
 for at least 32 ``clk_f`` cycles (16 ``aclk`` cycles) with its clock running.
+Assertion reaches the synchronizers at once, and release is retimed by two
+stages on each clock.
 
-3 Chain alignment
+4 Chain alignment
 =================
 
 The latency from ``din`` to ``dout`` is 82 ``clk_f`` cycles in every chain,
@@ -53,32 +80,116 @@ sync after ``rst_n`` sets the phase of the divider. ``dout`` is zero from
 after any later sync that changes the phase. A sync that keeps the phase
 changes nothing at the outputs except through the register values it applies.
 
-4 Port timing
+5 Constraints
 =============
 
-The budgets below are counted from the mean clock arrival at the port
-registers, as the specification states them.
+The block is signed off in two modes, with 5% on-chip variation derates on
+cells and wires and 10% on the RAMs' cell delays. In func, ``scan_mode``,
+``scan_en`` and ``scan_clk`` are held at 0. In shift, ``scan_mode`` and
+``scan_en`` are held at 1 and ``clk_f`` and ``aclk`` at 0, and every register
+runs on ``scan_clk`` (10 ns). The budgets below are counted from the mean
+clock arrival at the registers, as the specification states them.
 
-=========================  =========  ===================  ==================
-Ports                      Clock      Input (max / min)    Output (max / min)
-=========================  =========  ===================  ==================
-``din``, ``sync_in``       clk_f      320 ps / 40 ps
-``dout``, ``sync_out``     clk_f                           450 ps / -20 ps
-``s_axi_*``                aclk       810 ps / 0 ps        810 ps / 0 ps
-=========================  =========  ===================  ==================
+=========================  =====  =========  ===================  ==================
+Ports                      Mode   Clock      Input (max / min)    Output (max / min)
+=========================  =====  =========  ===================  ==================
+``din``, ``sync_in``       func   clk_f      320 ps / 40 ps
+``dout``, ``sync_out``     func   clk_f                           450 ps / -20 ps
+``s_axi_*``                func   aclk       810 ps / 0 ps        810 ps / 0 ps
+every other port           shift  scan_clk   2.0 ns / 0 ns        2.0 ns / 0 ns
+=========================  =====  =========  ===================  ==================
 
-5 Software sequence
-===================
+``rst_n`` and ``aresetn`` are bounded to one period of ``clk_f`` and
+``aclk`` to their synchronizers in both modes, without a hold check. Paths
+between ``aclk`` and the datapath clocks are bounded to one ``clk_f`` period
+and have no hold check, since every such transfer passes a synchronizer or a
+held handshake. The hand-off SDC of each mode holds the exact constraints
+(section 9).
 
-After ``rst_n``, the correction is off. To start it, software loads every
-entry of every engine's shadow table (lower half, then upper half of each
-word), writes ``NCO_FREQ`` and ``CONTROL.ENABLE``, writes ``COMMAND.SWAP`` and
-waits for the next sync. STATUS.SWAP_PENDING clears once every engine reads the
-new bank, and only then are table writes accepted again. Every later change of
-the tables is a full load of the shadow bank and a swap. A capture is armed by
-``COMMAND.CAPTURE`` and is read back once STATUS.CAPTURE_DONE is set.
+6 Scan
+======
 
-6 Views
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold all 6,228
+scan flops. Each flop inverts, so a chain gives back its pattern inverted
+when its length is odd. A shift at 100 MHz takes as many ``scan_clk`` cycles
+as the longest chain has flops, 779 cycles or 7.79 us per load. The table
+below gives each chain.
+
+=====  =======================  ======  ==================
+Chain  Clock trees              Flops   Lockup latches
+=====  =======================  ======  ==================
+0      ``clk_f``, ``clk_q``     779     1
+1      ``clk_h``                779     0
+2      ``clk_f``                778     0
+3      ``clk_q``, ``aclk``      778     1
+4      ``clk_h``                778     0
+5      ``clk_h``                779     0
+6      ``clk_h``, ``clk_f``     778     1
+7      ``clk_f``                779     0
+=====  =======================  ======  ==================
+
+``scan_mode`` must change only while ``clk_f``, ``aclk`` and ``scan_clk`` are
+low, because the root multiplexers are not glitch-free.
+
+7 Power, drop and margins
+=========================
+
+At the workload the block draws 48.6 mW at the typical corner: 13.2 mW on
+``clk_f``, 8.8 mW on ``clk_h``, 1.1 mW on ``clk_q``, 0.5 mW on ``aclk`` and
+24.9 mW in the RAMs, of which 6.1 mW are clock tree. The RAM figure is an
+estimate. The worst static drop is 1.01% (7.1 mV) with the grid fed at its
+M7 pins, and the block's share of a top's drop comes on top of that.
+
+The thinnest margins are given below. A top's flat timing can read hold
+inside a block a few ps worse than the block alone, so these are the paths
+to watch.
+
+=======================================  ===========  ===========================
+Margin                                   Value        Where
+=======================================  ===========  ===========================
+Hold, fast corner, both modes            +5.05 ps     write data of the capture-in
+                                                      RAM (estimate)
+Hold between registers, fast corner      +7.8 ps      ``clk_f`` scan input
+Setup, slow corner                       +99.9 ps     ``dout[30]`` output budget
+Hold at the outputs, fast corner         +29.8 ps     ``sync_out``
+Crossing skew ``clk_f``/``clk_h``, slow  70.7 ps      of an 80 ps limit
+=======================================  ===========  ===========================
+
+8 Figures that rest on the RAM models
+=====================================
+
+The RAMs (six ``fakeram_256x64`` and one ``fakeregfile_64x64``) have one
+timing view, at the typical corner, and abstract layouts only. Every figure
+that depends on them is an estimate: the slack and skew at the RAM pins, the
+RAMs' insertion, the RAM power (2.5 mW and 3 mW per RAM, 18.0 mW, added by
+sign-off) and its share of the static drop, and the GDS, which holds no RAM
+layout.
+
+Both modes derate the RAMs' cell delays by 10%, early and late, in place of
+their missing slow and fast views. That moves their clock-to-output delay of
+218 ps by 22 ps either way. It does not cover the corners themselves: the
+standard cells' delays move by +36% to +52% from the typical corner to the
+slow one and by -22% to -29% to the fast one (``BUFx2``). Nor does it move
+the RAMs' setup and hold times (50 ps), which are timing checks and not cell
+delays, or their pin capacitances, power, leakage or layout. The margins
+around the RAMs are given below, at the slow corner for setup and the fast
+corner for hold.
+
+===================================  ===========  ==============================
+Path                                 Slack        Covers
+===================================  ===========  ==============================
+RAM read data to registers, setup    +405.6 ps    a read delay up to 2.9 times
+                                                  the model's
+Registers to RAM inputs, setup       +833.5 ps    any input setup time below
+                                                  833 ps
+Registers to RAM inputs, hold        +5.05 ps     an input hold time up to 5 ps
+                                                  above the model's 50 ps
+===================================  ===========  ==============================
+
+Hold at the RAM inputs is the one figure that a RAM with real corner views
+could change enough to fail, and it must be timed again before tape-out.
+
+9 Views
 =======
 
 ``make views`` writes the hand-off views of a final database into its
@@ -93,7 +204,7 @@ File                   Contents
 =====================  =========================================================
 ``dpd.gds``            layout, streamed with every standard cell (the RAMs are
                        the kit's abstracts, which have no layout)
-``dpd.lef``            abstract of 211.68 x 108 um, with the signal pins on M4
+``dpd.lef``            abstract of 212.76 x 106.38 um, with the signal pins on M4
                        at the west and east edges (``din``, ``sync_in``,
                        ``dout``, ``sync_out``) and on M5 at the north and
                        south edges (AXI, clocks, resets, scan), and the supply
@@ -116,7 +227,12 @@ specification states them, and they hold for this layout only. The drivers
 and loads of the sign-off timing are kept as the reference of the budgets,
 and the top replaces them with the real neighbours. Read without any helper,
 the hand-off SDCs give sign-off's worst port slacks within 0.5 ps for every
-port group, in both modes at both corners (``make handoff-sdc-check``).
+port group in func at both corners and in shift at the slow corner
+(``make handoff-sdc-check``). In shift at the fast corner they differ by
+0.82 ps, over the check's 0.5 ps, so the check fails on flow-r10. Sign-off
+reads one corner at a time and counts from the register nearest that
+corner's mean, while one file serves both corners here, and no register of
+flow-r10 lies within 0.5 ps of the shift mean at both corners.
 
 In shift mode ``scan_mode`` holds the root ICGs open through their SE pin.
 OpenSTA passes no edge through the kit's ICG clock arc while SE is held at
@@ -124,7 +240,7 @@ OpenSTA passes no edge through the kit's ICG clock arc while SE is held at
 condition removed from the ICG cells, as sign-off does, or every ``clk_h``
 and ``clk_q`` register is left untimed.
 
-6.1 Timing models
+9.1 Timing models
 -----------------
 
 Each Liberty model is written by ``write_timing_model`` on the extracted
@@ -141,8 +257,8 @@ and the late values by 1.05 (0.90 and 1.10 on the RAMs) and reads them back
 in place of the derates. The setup constraints then hold the late data and
 early clock delays, the hold constraints the early data and late clock
 delays, and the clock-to-output arcs the late delays. The clock tree path
-arcs of ``clk_f`` give 311.4 ps and 428.2 ps at the slow corner, which are
-the flat early and late insertion with the derates. The table below gives
+arcs of ``clk_f`` give 320.8 ps and 439.3 ps at the slow corner, which are
+the flat early and late insertion with the derates (run flow-r10). The table below gives
 what the top applies to the models.
 
 =====================  =========================================================
@@ -164,20 +280,20 @@ Hold at the outputs    timed flat, from the netlist and SPEF
 =====================  =========================================================
 
 The arrivals at the reference registers of the hand-off SDCs are given below
-in ps for run flow-r8, with the derates.
+in ps for run flow-r10, with the derates.
 
 =========  =================  =================
 Clock      Slow, early/late   Fast, early/late
 =========  =================  =================
-``clk_f``  325.95 / 377.00    190.90 / 219.08
-``aclk``   412.42 / 467.76    243.14 / 274.76
+``clk_f``  336.32 / 388.18    196.26 / 224.72
+``aclk``   413.42 / 469.08    244.07 / 275.93
 =========  =================  =================
 
 With these budgets and the sign-off drivers and loads at its ports, each
 model gives the flat port slacks within 5 ps at its corner for setup at
 every port and for hold at the inputs (``make liberty-check``). The largest
-differences on flow-r8 are 4.5 ps (``dout`` setup, slow corner) and 3.0 ps
-(AXI input hold, slow corner). They come from the slews at the ports, which
+differences on flow-r10 are 4.9 ps (AXI input setup, slow corner) and
+4.5 ps (AXI input hold, slow corner), close to the tolerance. They come from the slews at the ports, which
 the scalar constraints do not follow because the models are written without
 drivers, from the output tables, which take their load dependence from the
 output cell alone, and in hold from conditional arcs that the model takes at
@@ -188,5 +304,6 @@ per edge, taken from the late arrival, so it lacks the early derate and the
 faster conditional arcs of the clock tree that flat hold uses. For
 ``s_axi_rvalid`` the late arrival even comes from another register, the
 ``aclk`` reset synchronizer that forces the output low. Read through the
-models, ``dout`` hold is optimistic by up to 89 ps at the slow corner and
-48 ps at the fast corner, and ``s_axi_rvalid`` hold by 262 ps and 163 ps.
+models on flow-r10, ``dout`` hold is optimistic by up to 87 ps at the slow
+corner and 47 ps at the fast corner, and the AXI outputs' hold by up to
+154 ps and 101 ps.

@@ -176,15 +176,15 @@ not see it.
 
 The following clocks are used.
 
-===========  ==============================  =============  =====================
-Clock        Source                          Period (ns)    Uncertainty setup/hold
-===========  ==============================  =============  =====================
-``clk_f``    port ``clk_f``                  0.904224       27 ps / 10 ps
-``clk_h``    root ICG, every 2nd clk_f pulse 1.808449       54 ps / 10 ps
-``clk_q``    root ICG, every 4th clk_f pulse 3.616898       108 ps / 10 ps
-``aclk``     port ``aclk``, asynchronous     1.808449       54 ps / 10 ps
-``scan_clk`` port ``scan_clk``, shift only   10.0           300 ps / 10 ps
-===========  ==============================  =============  =====================
+============  ===============================  ===========  ======================
+Clock         Source                           Period (ns)  Uncertainty setup/hold
+============  ===============================  ===========  ======================
+``clk_f``     port ``clk_f``                   0.904224     27 ps / 10 ps
+``clk_h``     root ICG, every 2nd clk_f pulse  1.808449     54 ps / 10 ps
+``clk_q``     root ICG, every 4th clk_f pulse  3.616898     108 ps / 10 ps
+``aclk``      port ``aclk``, asynchronous      1.808449     54 ps / 10 ps
+``scan_clk``  port ``scan_clk``, shift only    10.0         300 ps / 10 ps
+============  ===============================  ===========  ======================
 
 ``clk_h`` and ``clk_q`` are copies of ``clk_f`` passed by two ICGs at the clock
 root. The enables come from a two-bit phase counter on ``clk_f``: the ``clk_h``
@@ -293,6 +293,25 @@ be relied on:
 are not defined in this state, because the ``clk_h`` and ``clk_q`` stages run
 at the ``clk_f`` rate. It is not one of the two timed modes.
 
+3.5 Scan chains
+---------------
+
+Every flip-flop outside the reset synchronizers is a scan flop (SDFHx1, which
+has an inverting output, so each chain inverts once per flop). The flops are
+stitched after global placement into eight chains of equal length, 778 or
+779 of the 6,228 flops each, because shift time follows the longest chain.
+The clock domains are laid end to end, ``clk_h`` (2,890 flops), ``clk_f``
+(2,550), ``clk_q`` (474) and ``aclk`` (314), each running back against the one
+before in x, and the sequence is cut into the eight chains. A chain that
+passes from one clock tree to the next does so through a lockup latch
+(DLLx1), clocked by the launching tree and open while that clock is low, so
+that the next tree captures a bit that left half a ``scan_clk`` cycle before.
+Three chains hold one lockup latch each. Within a chain each segment of one
+clock runs north in its west half and back south in its east half, and no
+segment ends on the first stage of a synchronizer. The flow writes the order
+of every chain to its stitch report, and the scan flush checks the final
+netlist against it.
+
 4 Latency
 =========
 
@@ -359,8 +378,10 @@ after the datapath side has taken it.
 ===========
 
 The core is twice as wide as tall and is sized for 53% utilization at the
-start of placement. The data flows west to east along the long axis, with the
-RAMs in one row along the north edge and the data path in the band below them.
+start of placement. The die, which is the outline that the parent places, is
+twice as wide as tall as well. The data flows west to east along the long
+axis, with the RAMs in one row along the north edge and the data path in the
+band below them.
 
 6.1 Size
 --------
@@ -378,12 +399,20 @@ Core width                             207.36 um     twice the height
 North row                              140.32 um     6 x 16.72 um of RAM and four 10 um channels
 AXI gap                                67.04 um      width less the north row
 Logic band under the row               60.6 um       height less 42 um of RAM and the halo
+Die margins                            2.16 / 0.54   south / north, in um
+                                       2.70 um       east and west, the sum of south and north
+Die                                    212.76 x      core and margins, 2:1
+                                       106.38 um
+Die area                               22,633 um2    under the 22,900 um2 goal
 =====================================  ============  =======================================
 
 The 2.16 um height step holds whole rows (0.27 um) and puts the north edge on
-the M4 track grid, so the RAMs sit flush with it. The starting utilization is
-then 52.4%. Scan flops, repair and placement buffers bring it to 54.4% after
-detailed placement. A six-branch build adds one
+the M4 track grid, so the RAMs sit flush with it. The south margin of 2.16 um
+starts the rows and the M4 tracks on one grid at the die's origin, which the
+flush RAMs need at both edges. The north margin of two rows then sets the
+side margins at 2.70 um, so that the die is exactly 2:1. The starting
+utilization is 52.4%. Scan flops, repair and placement buffers bring it to 54.7% after
+detailed placement, and 58.3% at the end (run flow-r10). A six-branch build adds one
 bank pair of 43.44 um to the row, which still fits the width that its larger
 cell area gives.
 
@@ -420,8 +449,62 @@ cut pitch of 0.34 um, since the default array breaks the V6 spacing rule.
 
 The static IR drop limit is 2% per rail, with the grid fed at its M7 pins.
 The RAMs are taken at 2.5 mW each (256x64) and 3 mW (64x64), 18 mW in all.
-On the workload the block draws 48.4 mW at the typical corner, and the worst
-static drop is 1.01% (7.1 mV), both from the sign-off run of flow-r8.
+On the workload the block draws 48.6 mW at the typical corner, and the worst
+static drop is 1.01% (7.1 mV), both from the sign-off run of flow-r10. The
+RAMs' share of both is an estimate, since the RAMs have no power model.
+
+6.4 Placement of the units
+--------------------------
+
+The units are placed by the tools without regions or fences, and they fall
+into the order of the data flow from west to east. The placement picture of
+run flow-r10 (``runs/placement_units.png``) shows each top-level instance in
+its own colour. Synthesized logic, which keeps no hierarchical name, is drawn
+with the unit of the registers that it drives.
+
+The table below gives where the cells of each unit lie, as the middle 80% of
+their x and y positions in um from the south-west corner of the die, from
+west to east by their mean.
+
+=======================  ==============  =============  ==========================================
+Unit                     x (um)          y (um)         Place
+=======================  ==============  =============  ==========================================
+``u_mix_down``           10 to 38        12 to 46       west end, whole height of the band
+``u_input_stage``        5 to 138        23 to 56       west end; its frequency and sync
+                                                        registers lie beside the down NCO
+``u_delay_line``         30 to 155       7 to 53        packing in the west, RAM and unpacking
+                                                        at the south edge in the centre
+``u_correction_path``    58 to 139       10 to 79       centre, below and between the engine
+                                                        bank pairs
+``u_nco_down``           44 to 148       30 to 47       sine stages by the down mixer, phase
+                                                        accumulator in the centre
+``u_capture``            23 to 198       43 to 101      beside the two capture RAMs and in the
+                                                        north centre
+``u_control``            107 to 137      66 to 101      north centre, below the AXI pins
+``u_axi_regs``           114 to 133      86 to 104      north centre, in the AXI gap
+``u_clock_reset``        106 to 140      26 to 38       south centre, beside the delay RAM and
+                                                        the clock pins
+``u_sync_delay``         141 to 164      39 to 59       east of the correction path
+``u_nco_up``             150 to 174      40 to 55       east, beside the up mixer
+``u_recombiner``         159 to 173      8 to 31        south edge, west of the up mixer
+``u_mix_up``             169 to 198      13 to 45       east end, south half of the band
+``u_output_stage``       160 to 206      17 to 60       east end, ``dout`` registers near the
+                                                        east pins
+=======================  ==============  =============  ==========================================
+
+The main path runs along the south half of the band, from the input
+registers and the down mixer in the west through the decimators, the delay
+RAM and the interpolators to the up mixer and the output registers in the
+east. The correction path leaves it for the north half of the band under the
+RAM row, where the envelope and both engines lie between the two bank pairs
+on either side of the AXI gap, and it returns to the south edge at the
+correction sum. The engines therefore lie beside their banks, toward the
+centre of the block, and not below them.
+
+Global routing of flow-r10 left no gcell over capacity. Outside the RAMs the
+highest usage is 100% on the horizontal layers and 94% on the vertical ones,
+and 70 of 55,649 gcells are at 90% or more, most of them at the AXI pins in
+the north centre and below the engine 0 bank pair (``runs/congestion.png``).
 
 7 Design freeze
 ===============

@@ -100,8 +100,9 @@ handoff-sdc-check-fails: $(HANDOFF_VIEWS) $(HANDOFF_CHECK) tests/cases/handoff_b
 	grep "HANDOFF CHECK FAIL" $(HANDOFF_CASE)/check.log
 
 # Each timing model in a wrapper with the hand-off func budgets, against the
-# flat timing of its corner from handoff-sdc-check
-liberty-check: handoff-sdc-check $(VIEWS_DIR)/dpd_slow.lib $(VIEWS_DIR)/dpd_fast.lib $(LIBERTY_CHECK)
+# flat timing of its corner that the func sessions of handoff-sdc-check write
+liberty-check: $(VIEWS_CHECKS)/flat_slow.tsv $(VIEWS_CHECKS)/flat_fast.tsv \
+        $(VIEWS_DIR)/dpd_slow.lib $(VIEWS_DIR)/dpd_fast.lib $(LIBERTY_CHECK)
 	status=0; \
 	for corner in slow fast; do \
 	    log=$(VIEWS_CHECKS)/liberty_$$corner.log; \

@@ -36,15 +36,15 @@ found the trees earlier than the placement estimate had built them. The same
 database read at both parasitics gives the ratio that the tree stage now
 builds to.
 
-======================  =================  =========  ==========
+======================  ==================  =========  ==========
 Figure (slow corner)    Placement estimate  Extracted  Target
-======================  =================  =========  ==========
-clk_f mean insertion    370.2 ps           339.4 ps   350 +- 20
-clk_h mean insertion    468.4 ps           432.6 ps   420 +- 20
-clk_q mean insertion    468.2 ps           441.3 ps   420 +- 20
-clk_f/clk_h crossing    96.3 ps            90.8 ps    80
-clk_f/clk_q crossing    82.4 ps            83.7 ps    80
-======================  =================  =========  ==========
+======================  ==================  =========  ==========
+clk_f mean insertion    370.2 ps            339.4 ps   350 +- 20
+clk_h mean insertion    468.4 ps            432.6 ps   420 +- 20
+clk_q mean insertion    468.2 ps            441.3 ps   420 +- 20
+clk_f/clk_h crossing    96.3 ps             90.8 ps    80
+clk_f/clk_q crossing    82.4 ps             83.7 ps    80
+======================  ==================  =========  ==========
 
 Three targets were missed at the slow corner (clk_q insertion by 1.3 ps, two
 crossing pairs by 10.8 and 3.7 ps). The fast corner met every target. The

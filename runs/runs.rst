@@ -6,7 +6,8 @@
 Runs of the dpd flow
 ====================
 
-Each run below was made from a clean build of the commit named. Slack is in
+Each run below was made from a clean build of the commit named, unless its
+row names the run it started from. Slack is in
 ps at the slow corner with the specification's uncertainty and 5% derates;
 hold and the fast corner are given from the clock tree on. A record of each
 run that decided something is kept beside this table.
@@ -146,3 +147,27 @@ run that decided something is kept beside this table.
      - 59,222
      - 58.0%
      - flow-r7.rst
+   * - flow-r9
+     - 3c58da8
+     - 2:1 die, balanced chains, ECO in both modes, from flow-r8's
+       synthesized netlist: sign-off passes all but the record
+     - +44.2 (sign-off)
+     - 0
+     - +4.9 (both modes, FF, RAM input)
+     - 0
+     - 0
+     - 60,070
+     - 58.3%
+     - flow-r9.rst
+   * - flow-r10
+     - 439d332
+     - ECO stages again on flow-r9's routed database, port drivers off the
+       hold chains: SIGNOFF PASS with ``--record`` (closure run)
+     - +99.9 (sign-off)
+     - 0
+     - +5.05 (both modes, FF, RAM input)
+     - 0
+     - 0
+     - 60,083
+     - 58.3%
+     - flow-r9.rst, signoff-r10.txt

@@ -4,17 +4,17 @@ dpd,bench_latency_cycles,82
 dpd,bench_throughput_msps,1106.19
 dpd,bench_workload_end_ns,25671.8
 dpd,bench_workload_start_ns,17804.3
-dpd,cell_area_um2,7922.28
+dpd,cell_area_um2,7986.38
 dpd,core_area_um2,21499.1
-dpd,die_area_um2,22861.4
-dpd,excepted_endpoints,368
+dpd,die_area_um2,22633.4
+dpd,excepted_endpoints,370
 dpd,exceptions,18
-dpd,hold_slack_ns,0.001171
+dpd,hold_slack_ns,0.005048
 dpd,latency_spread_cycles,0
 dpd,max_delays_ns,2.71267
 dpd,period_ns,0.904224
-dpd,power_mw,48.3649
-dpd,setup_slack_ns,0.062486
+dpd,power_mw,48.5528
+dpd,setup_slack_ns,0.099919
 dpd,synth_cells,52981
-dpd,timed_endpoints,26140
-dpd,wire_length_um,237506
+dpd,timed_endpoints,26146
+dpd,wire_length_um,242658

@@ -27,9 +27,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # Instances, units and clocks
 # ============================================================================
 
-# The unit is the top-level instance that a name starts with
+# The unit is the top-level instance that a name starts with. The lockup
+# latches that the scan stitch adds belong to the scan chains.
 proc name_unit {name} {
     if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit]} { return $unit }
+    if {[string match "scan_lockup_*" $name]} { return "scan chains" }
     return ""
 }
 
