@@ -31,7 +31,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # latches that the scan stitch adds belong to the scan chains.
 proc name_unit {name} {
     if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit]} { return $unit }
-    if {[string match "scan_lockup_*" $name]} { return "scan chains" }
+    if {[string match "scan_lockup_*" $name]} { return "scan_chains" }
     return ""
 }
 
