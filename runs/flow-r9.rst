@@ -126,7 +126,18 @@ The register counts include the three lockup latches, each on its launching
 tree, and the ``clk_f``/``clk_q`` pair with the worst skew is the lockup latch
 of chain 0 into the first ``clk_q`` flop of that chain, a shift path only.
 
-5 Not checked
+5 Clean rebuild (release-r2)
+============================
+
+A clean ``make signoff NUM_CORES=8`` on a fresh clone of commit d3aa6c2
+(run release-r2, 60 minutes to GDS) rebuilt every stage database and the
+final netlist bit for bit equal to flow-r9's and flow-r10's; the GDS differs
+only in its time stamps (``strmcmp`` finds no difference). Its whole sign-off
+run ended in SIGNOFF PASS, the record check comparing its figures with the
+row of flow-r10. Of the own checks, 15 passed and ``handoff-sdc-check``
+failed as on flow-r10, in shift at the fast corner.
+
+6 Not checked
 =============
 
 The shift repair before routing still reads the shift SDC with

@@ -171,3 +171,15 @@ run that decided something is kept beside this table.
      - 60,083
      - 58.3%
      - flow-r9.rst, signoff-r10.txt
+   * - release-r2
+     - d3aa6c2
+     - clean ``make signoff``: databases equal to flow-r10's, SIGNOFF PASS,
+       15 of 16 own checks pass (``handoff-sdc-check`` fails as on flow-r10)
+     - +99.9 (sign-off)
+     - 0
+     - +5.05 (both modes, FF, RAM input)
+     - 0
+     - 0
+     - 60,083
+     - 58.3%
+     - flow-r9.rst
