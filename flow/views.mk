@@ -48,13 +48,29 @@ $(VIEWS_DIR)/dpd.v: $(FLOW_BUILD)/final.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Self-contained SDC of a mode, one openroad session on both corners'
-# parasitics, so that each budget names its reference register
-$(VIEWS_DIR)/dpd_%.sdc: constraints/%.sdc $(FLOW_BUILD)/final.odb $(VIEWS_DIR)/dpd_slow.spef \
-        $(VIEWS_DIR)/dpd_fast.spef $(HANDOFF_SCRIPT) $(ICG_LIBRARIES) $(FLOW_COMMON)
+# Self-contained SDC of a mode. One sta session a mode and corner surveys the
+# clock arrivals on the hand-off netlist and parasitics, with the source SDC
+# read through the sign-off helper; the writer then picks one reference pin
+# for both corners and writes the budgets against it.
+SURVEY_SCRIPT := scripts/survey_handoff_reference.tcl
+SURVEY_DIR    := $(VIEWS_DIR)/work
+
+define survey_rule
+$(SURVEY_DIR)/handoff_$(1)_$(2).tsv: constraints/$(1).sdc $(VIEWS_DIR)/dpd.v $(VIEWS_DIR)/dpd_$(2).spef \
+        $(SURVEY_SCRIPT) $(ICG_LIBRARIES) $(FLOW_COMMON)
+	@mkdir -p $(VIEWS_DIR)/logs $(SURVEY_DIR)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_SURVEY=$$@ \
+	    sta -no_init -no_splash -exit -threads $$(NUM_CORES) $(SURVEY_SCRIPT) \
+	    > $(VIEWS_DIR)/logs/survey_$(1)_$(2).log 2>&1 || { tail -n 5 $(VIEWS_DIR)/logs/survey_$(1)_$(2).log; exit 1; }
+	grep "^HANDOFF SURVEY" $(VIEWS_DIR)/logs/survey_$(1)_$(2).log
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call survey_rule,$(mode),$(corner)))))
+
+$(VIEWS_DIR)/dpd_%.sdc: constraints/%.sdc $(SURVEY_DIR)/handoff_%_slow.tsv $(SURVEY_DIR)/handoff_%_fast.tsv \
+        $(HANDOFF_SCRIPT)
 	@mkdir -p $(VIEWS_DIR)/logs
-	FLOW_BUILD=$(FLOW_BUILD) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_MODE=$* \
-	    $(OPENROAD_RUN) $(HANDOFF_SCRIPT) 2>&1 | tee $(VIEWS_DIR)/logs/handoff_$*.log
+	VIEWS_DIR=$(VIEWS_DIR) HANDOFF_SURVEYS=$(SURVEY_DIR) HANDOFF_MODE=$* \
+	    tclsh $(HANDOFF_SCRIPT) 2>&1 | tee $(VIEWS_DIR)/logs/handoff_$*.log
 
 # ============================================================================
 # Hand-off SDC and timing model checks
@@ -148,3 +164,22 @@ vt-check-fails: $(CHECK_ODB) $(VT_SCRIPT) tests/cases/vt_swapped.tcl
 	if CHECK_ODB=$(VT_CASE)/final.odb $(OPENROAD_RUN) $(VT_SCRIPT) > $(VT_CASE)/check.log 2>&1; then \
 	    echo "check_vt passed a database with swapped cells"; exit 1; fi
 	grep "VT CHECK FAIL: SLVT" $(VT_CASE)/check.log
+
+# ============================================================================
+# Excerpt for runs/
+# ============================================================================
+
+.PHONY: handoff-report
+
+# The tables of the last handoff-sdc-check and the writer's choice of
+# reference pins, as kept in runs/
+handoff-report:
+	@mkdir -p $(RUNS_DIR)
+	{ echo "# Hand-off SDC check of $(FLOW_BUILD) against the sign-off run $(HANDOFF_SIGNOFF)"; \
+	  echo "# Written by 'make handoff-report' from $(VIEWS_CHECKS)/MODE_CORNER.txt"; \
+	  echo "# and the hand-off SDC writer's logs. Limit 0.5 ps."; echo; \
+	  for mode in func shift; do for corner in slow fast; do \
+	      cat $(VIEWS_CHECKS)/$${mode}_$$corner.txt; echo; done; done; \
+	  echo "# Reference pins (scripts/write_handoff_sdc.tcl)"; \
+	  grep -h "^FLOW" $(VIEWS_DIR)/logs/handoff_func.log $(VIEWS_DIR)/logs/handoff_shift.log; \
+	} > $(RUNS_DIR)/handoff_sdc_check.txt

@@ -33,8 +33,10 @@ foreach file [list $views_dir/dpd.v $views_dir/dpd_$corner.spef $handoff_sdc $si
 }
 file mkdir $result_dir
 
-# These figures differ from sign-off's only through the reference register,
-# which sign-off picks at each corner and the hand-off SDC once for both.
+# These figures differ from sign-off's only through the reference: sign-off
+# picks a register at each corner, and the hand-off SDC names one pin for
+# both, with budgets shifted by its arrival's difference from those
+# registers', to within 0.25 ps at each corner.
 set tolerance 0.5
 
 # ============================================================================

@@ -2,80 +2,211 @@
 # write_handoff_sdc.tcl : self-contained hand-off SDC of one mode
 # ----------------------------------------------------------------------------
 
-source flow/common.tcl
-source scripts/open_icg_libraries.tcl
+# Run by tclsh, after scripts/survey_handoff_reference.tcl has surveyed the
+# mode at the slow and the fast corner, one session each.
 
-set mode       [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : ""}]
-set views_dir  [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
-set odb_file   $build/final.odb
+proc flow_fail {message} {
+    puts "FLOW ERROR: $message"
+    exit 1
+}
+
+proc setting {name default} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+set mode       [setting HANDOFF_MODE ""]
+set views_dir  [setting VIEWS_DIR ""]
+set survey_dir [setting HANDOFF_SURVEYS $views_dir/work]
 set source_sdc constraints/$mode.sdc
 set target_sdc $views_dir/dpd_$mode.sdc
 if {$mode ni {func shift}} { flow_fail "HANDOFF_MODE must be func or shift, not '$mode'" }
-foreach file [list $odb_file $source_sdc $views_dir/dpd_slow.spef $views_dir/dpd_fast.spef] {
+set surveys [dict create slow $survey_dir/handoff_${mode}_slow.tsv fast $survey_dir/handoff_${mode}_fast.tsv]
+foreach file [list $source_sdc {*}[dict values $surveys]] {
     if {![file exists $file]} { flow_fail "missing $file" }
 }
 
+# A hand-off budget may differ from sign-off's by this much at either corner
+set residual_limit 0.25
+
 # ============================================================================
-# Final database at both corners
+# Surveys of both corners
 # ============================================================================
 
-# Both corners in one session, so that each budget's reference register is
-# the one nearest the mean clock arrival at the slow and the fast corner.
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-foreach corner {slow fast} kit_corner {SS FF} {
-    foreach lib [open_icg_libraries $kit_corner $views_dir/work/libraries] {
-        read_liberty -corner $corner $lib
+# picks:    {corner {variable {clock pin}}}, the helper's register at each corner
+# arrivals: {corner {clock {pin {early late}}}}, in ps
+# kinds:    {clock {pin register|tree}}
+set picks {}
+set arrivals {}
+set kinds {}
+dict for {corner file} $surveys {
+    set source [open $file]
+    set number 0
+    set ended 0
+    while {[gets $source line] >= 0} {
+        incr number
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            corner {
+                if {[lindex $fields 1] ne $corner} { flow_fail "$file:$number: survey of another corner" }
+            }
+            budget {
+                if {[llength $fields] != 4} { flow_fail "$file:$number: cannot read '$line'" }
+                lassign $fields - name clock pin
+                dict set picks $corner $name [list $clock $pin]
+            }
+            arrival {
+                lassign $fields - clock kind pin early late
+                if {[llength $fields] != 6 || $kind ni {register tree} ||
+                    ![string is double -strict $early] || ![string is double -strict $late]} {
+                    flow_fail "$file:$number: cannot read '$line'"
+                }
+                dict set arrivals $corner $clock $pin [list $early $late]
+                dict set kinds $clock $pin $kind
+            }
+            end { set ended 1 }
+            default { flow_fail "$file:$number: cannot read '$line'" }
+        }
     }
-    foreach macro $macro_names { read_liberty -corner $corner $lib_dir/$macro.lib }
+    close $source
+    if {!$ended} { flow_fail "$file has no end record, so its survey did not finish" }
 }
-read_db $odb_file
-foreach corner {slow fast} { read_spef -corner $corner $views_dir/dpd_$corner.spef }
+if {[lsort [dict keys [dict get $picks slow]]] ne [lsort [dict keys [dict get $picks fast]]]} {
+    flow_fail "the surveys of $mode name different budget variables"
+}
 
-set ::clock_tree_built 1
-read_constraints $source_sdc
+# ============================================================================
+# One reference register for both corners
+# ============================================================================
+
+# Sign-off reads the source SDC one corner a session, and the helper counts
+# the budgets from the register nearest the mean arrival at that corner. A
+# hand-off SDC names one pin for every corner. It takes the pin whose arrival
+# trails sign-off's register by the most nearly equal time at both corners,
+# early and late apart, and shifts the budgets by that time: a -max budget by
+# the late difference, a -min budget by the early one. A flip-flop's clock
+# pin is taken where one comes within the limit, else a pin of the clock
+# network above the flip-flops: registers sit on a few hundred leaf nets,
+# and their slow-to-fast differences can leave a gap around sign-off's.
+#
+# choice: {clock {pin shift_max shift_min residual slow_pick fast_pick}}
+proc candidate {clock pin} {
+    upvar 1 target_early target_early target_late target_late
+    lassign [dict get $::arrivals slow $clock $pin] slow_early slow_late
+    lassign [dict get $::arrivals fast $clock $pin] fast_early fast_late
+    set max_slow [expr {$target_late(slow) - $slow_late}]
+    set max_fast [expr {$target_late(fast) - $fast_late}]
+    set min_slow [expr {$target_early(slow) - $slow_early}]
+    set min_fast [expr {$target_early(fast) - $fast_early}]
+    # Rounded to the 0.01 ps that the SDC carries
+    set shift_max [expr {round(50.0 * ($max_slow + $max_fast)) / 100.0}]
+    set shift_min [expr {round(50.0 * ($min_slow + $min_fast)) / 100.0}]
+    set residual [tcl::mathfunc::max \
+        [expr {abs($max_slow - $shift_max)}] [expr {abs($max_fast - $shift_max)}] \
+        [expr {abs($min_slow - $shift_min)}] [expr {abs($min_fast - $shift_min)}]]
+    return [list $pin $shift_max $shift_min $residual [expr {abs($shift_max) + abs($shift_min)}]]
+}
+
+# The smaller residual, then the smaller shift
+proc better {one other} {
+    if {![llength $other]} { return $one }
+    if {[lindex $one 3] < [lindex $other 3] - 1e-6} { return $one }
+    if {[lindex $one 3] < [lindex $other 3] + 1e-6 && [lindex $one 4] < [lindex $other 4]} { return $one }
+    return $other
+}
+
+set choice {}
+dict for {name pick} [dict get $picks slow] {
+    lassign $pick clock slow_pick
+    lassign [dict get $picks fast $name] fast_clock fast_pick
+    if {$fast_clock ne $clock} { flow_fail "$name counts from $clock at slow and $fast_clock at fast" }
+    if {[dict exists $choice $clock]} continue
+    foreach corner {slow fast} pick [list $slow_pick $fast_pick] {
+        if {![dict exists $arrivals $corner $clock $pick]} {
+            flow_fail "the $corner survey has no arrival of $clock at its own pick $pick"
+        }
+        lassign [dict get $arrivals $corner $clock $pick] target_early($corner) target_late($corner)
+    }
+    set best [dict create register {} tree {}]
+    dict for {pin kind} [dict get $kinds $clock] {
+        if {![dict exists $arrivals slow $clock $pin] || ![dict exists $arrivals fast $clock $pin]} continue
+        dict set best $kind [better [candidate $clock $pin] [dict get $best $kind]]
+    }
+    set register [dict get $best register]
+    if {![llength $register]} { flow_fail "no flip-flop has an arrival of $clock at both corners" }
+    set chosen [expr {[lindex $register 3] <= $residual_limit ? $register : [better [dict get $best tree] $register]}]
+    lassign $chosen pin shift_max shift_min residual
+    puts [format "FLOW: %s: best flip-flop %s, residual %.3f ps" $clock [lindex $register 0] [lindex $register 3]]
+    if {$residual > $residual_limit} {
+        flow_fail [format "no reference for %s within %.2f ps of sign-off's at both corners (best %s, %.3f ps)" \
+            $clock $residual_limit $pin $residual]
+    }
+    dict set choice $clock [list $pin $shift_max $shift_min $residual $slow_pick $fast_pick]
+    puts [format "FLOW: %s budgets count from %s, shifted by %+.2f ps (max) and %+.2f ps (min), residual %.3f ps" \
+        $clock $pin $shift_max $shift_min $residual]
+}
 
 # ============================================================================
 # Resolved text of each variable
 # ============================================================================
 
 # A port budget resolved by the sign-off helper becomes its clock and the
-# reference register pin. Other variables keep the text they were set from.
+# chosen reference pin. Other variables keep the text they were set from.
 proc resolved_words {name} {
-    set value [set ::$name]
-    if {[llength $value] != 4 || [lindex $value 0] ne "-clock" || [lindex $value 2] ne "-reference_pin"} {
-        flow_fail "$name resolved to '$value' without a reference pin; the clocks must be propagated"
-    }
-    lassign $value - clock - pin
-    return "-clock $clock \\\n    -reference_pin \[get_pins {[get_full_name $pin]}\]"
+    lassign [dict get $::picks slow $name] clock
+    set pin [lindex [dict get $::choice $clock] 0]
+    return "-clock $clock \\\n    -reference_pin \[get_pins {$pin}\]"
 }
 
 proc reference_comment {name} {
-    lassign [set ::$name] - clock - pin
-    set means {}
-    foreach corner {slow fast} {
-        lappend means [format "%.1f ps %s" [mean_clock_arrival $clock $corner] $corner]
-    }
-    return [list \
-        "# $clock budgets count from [get_full_name $pin]," \
-        "# the register nearest the mean arrival of $clock ([join $means {, }])."]
+    lassign [dict get $::picks slow $name] clock
+    lassign [dict get $::choice $clock] pin shift_max shift_min residual slow_pick fast_pick
+    set lines [list \
+        "# $clock budgets count from the register nearest the mean arrival of $clock," \
+        "# [expr {$slow_pick eq $fast_pick ? "$slow_pick at both corners." : "$slow_pick at slow and"}]"]
+    if {$slow_pick ne $fast_pick} { lappend lines "# $fast_pick at fast." }
+    lappend lines \
+        "# They are written against $pin:" \
+        [format "# that register's late arrival is %+.2f ps and its early arrival %+.2f ps" $shift_max $shift_min] \
+        [format "# from this pin's at both corners, to within %.2f ps. Each -max budget" $residual] \
+        "# below is moved by the late figure and each -min budget by the early one:" \
+        "# added to an input delay, taken from an output delay."
+    return $lines
 }
 
-# Replaces each $name and {*}$name of a command by its resolved text
+# Replaces each $name and {*}$name of a command by its resolved text. A
+# command that uses a port budget gets its -max or -min value shifted.
 proc substitute {command} {
     global resolved
     set result ""
     set start 0
+    set budget ""
     foreach range [regexp -all -inline -indices {\{\*\}\$\w+|\$\w+} $command] {
         lassign $range first last
         set name [string trimleft [string range $command $first $last] "\{*\}\$"]
         if {![dict exists $resolved $name]} {
             flow_fail "cannot resolve \$$name in: [string trim $command]"
         }
+        if {[dict exists $::picks slow $name]} { set budget $name }
         append result [string range $command $start [expr {$first - 1}]] [dict get $resolved $name]
         set start [expr {$last + 1}]
     }
-    return [append result [string range $command $start end]]
+    append result [string range $command $start end]
+    if {$budget eq ""} { return $result }
+
+    if {![regexp {^\s*(set_input_delay|set_output_delay)\s} $command -> kind]} {
+        flow_fail "a port budget outside set_input_delay and set_output_delay: [string trim $command]"
+    }
+    if {![regexp -indices {\s(-max|-min)\s+(-?[0-9]+(?:\.[0-9]+)?)\s} $result -> side value]} {
+        flow_fail "no literal -max or -min value in: [string trim $command]"
+    }
+    lassign [dict get $::picks slow $budget] clock
+    lassign [dict get $::choice $clock] - shift_max shift_min
+    set shift [expr {[string range $result {*}$side] eq "-max" ? $shift_max : $shift_min}]
+    set number [string range $result {*}$value]
+    set number [expr {$kind eq "set_input_delay" ? $number + $shift : $number - $shift}]
+    set text [string trimright [string trimright [format %.2f $number] 0] .]
+    if {$text in {"" "-" "-0"}} { set text 0 }
+    return [string replace $result {*}$value $text]
 }
 
 # ============================================================================
@@ -96,10 +227,11 @@ set output [list \
     "# dpd_$mode.sdc : $title" \
     "# [string repeat - 76]" \
     "" \
-    "# Generated by scripts/write_handoff_sdc.tcl from $source_sdc on the" \
-    "# routed final database. It sources no file and needs no Tcl variable." \
-    "# Port budgets name the clock register they count from, as resolved on" \
-    "# that database, so they hold for this layout only."]
+    "# Generated by scripts/write_handoff_sdc.tcl from $source_sdc and the" \
+    "# clock arrivals of the hand-off netlist and parasitics at the slow and the" \
+    "# fast corner. It sources no file and needs no Tcl variable, and is read" \
+    "# the same at every corner. Port budgets name the clock register they count" \
+    "# from, as found on this layout, so they hold for this layout only."]
 if {$mode eq "shift"} {
     lappend output "" \
         "# scan_mode holds SE of the root ICGs at 1, and OpenSTA then passes no edge" \
@@ -125,6 +257,7 @@ foreach line [lrange $lines $banner_end end] {
     } elseif {[regexp {^\s*set\s+(\w+)\s+(.*)$} $command -> name value]} {
         set value [string trim $value]
         if {[string match {\[at_mean_arrival *} $value]} {
+            if {![dict exists $picks slow $name]} { flow_fail "the surveys have no budget $name" }
             dict set resolved $name [resolved_words $name]
             lappend output {*}[reference_comment $name]
         } else {

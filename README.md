@@ -19,9 +19,9 @@ The block is **signed off**: the whole `signoff` run on flow-r10 (commit
 moved from flow-r8's row beyond its tolerance, and a second whole run with
 `--record` wrote the new row of `runs/signoff.csv`. Antenna, frozen,
 rebuilt, levels and faults were not applicable (the kit has no antenna
-rules). `signoff/pending` is empty. Every own check but one passes on flow-r10,
-and each fails on its bad input: `handoff-sdc-check` fails in shift mode at
-the fast corner (below).
+rules). `signoff/pending` is empty. Every own check passes on flow-r10 and
+fails on its bad input; the hand-off SDC checks were run again on the
+hand-off SDCs that the survey of both corners writes (below).
 
 A clean `make signoff` on a fresh clone of commit d3aa6c2 (run release-r2,
 8 threads, 60 minutes to GDS) rebuilt every stage database and the final
@@ -35,14 +35,12 @@ by unit and clock domain are in the closure document (`doc/closure.rst`).
 
 Open points that sign-off does not judge:
 
-- The hand-off shift SDC gives sign-off's port slacks within 0.82 ps at the
-  fast corner, over the 0.5 ps that `handoff-sdc-check` allows, so the check
-  fails on flow-r10 (func at both corners and shift at the slow corner are
-  within 0.5 ps). One file serves both corners and counts from one register,
-  while sign-off takes the register nearest the mean of each corner, and no
-  register of flow-r10 lies within 0.5 ps of the shift mean at both corners.
-  The release waits on this.
-
+- The hand-off SDCs name one reference pin for both corners with the budgets
+  shifted to sign-off's register at each corner, within 0.19 ps of sign-off's
+  port slacks (limit 0.5 ps). In shift that pin is a clock leaf buffer's
+  input, since no flip-flop of flow-r10 comes within 0.46 ps at both
+  corners; the budgets hold for this layout only (integration notes, hand-off
+  views).
 - Hold at the fast corner is +5.05 ps in both modes, at a write data pin of
   the capture-in RAM. That figure rests on the RAM's typical-only model and
   is an estimate. Flat timing at a top level can read hold inside a block a
@@ -110,7 +108,7 @@ and OpenROAD-flow-scripts (`$FLOW_HOME`, with its asap7 platform), Yosys with
 | `make signoff` | `make flow-route`, the hand-off views, the whole sign-off run and the own checks, each own check with its bad input |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and a self-contained SDC for each mode in `build/flow/views/` |
 | `make own-checks` | the own checks alone on an existing build and its sign-off run (`SIGNOFF_OUT`) |
-| `make path-report unit-images power-breakdown pin-map` | worst-path excerpts, the placement and congestion pictures, power by unit and clock domain and the pin map of a build, copied to `runs/` |
+| `make path-report unit-images power-breakdown pin-map handoff-report` | worst-path excerpts, the placement and congestion pictures, power by unit and clock domain, the pin map and the hand-off SDC check tables of a build, copied to `runs/` |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 
 `build/` is a link to a folder outside the checkout, or a plain folder. A
