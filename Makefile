@@ -174,11 +174,12 @@ layout-image-placed: $(FLOW_BUILD)/$(LAYOUT_STAGE).def
 
 SIGNOFF_OUT    ?= build/signoff/dpd
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 
-.PHONY: signoff signoff-run own-checks
+.PHONY: signoff signoff-run own-checks release
 
 signoff-run: $(FLOW_BUILD)/final.gds
-	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
 	    2>&1 | tee $(FLOW_BUILD)/logs/signoff.log
 	grep -q "^SIGNOFF PASS" $(FLOW_BUILD)/logs/signoff.log
 
@@ -192,6 +193,11 @@ own-checks:
 
 signoff:
 	scripts/run_checks.sh flow-route views signoff-run $(OWN_CHECKS)
+
+# A release build: the same, with sign-off's release bars, under which
+# nothing may be open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release
 
 # ============================================================================
 # Continuous integration

@@ -183,3 +183,16 @@ run that decided something is kept beside this table.
      - 60,083
      - 58.3%
      - flow-r9.rst
+   * - flow-r10, release bars
+     - ef3d59d (layout of 439d332)
+     - hand-off SDCs written again from a survey of each corner, all 16 own
+       checks pass (``handoff-sdc-check`` within 0.19 ps);
+       ``signoff run --release`` on flow-r10: SIGNOFF PASS
+     - +99.9 (sign-off)
+     - 0
+     - +5.05 (both modes, FF, RAM input)
+     - 0
+     - 0
+     - 60,083
+     - 58.3%
+     - signoff-release-r10.txt, handoff_sdc_check.txt

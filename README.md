@@ -12,35 +12,40 @@ scan chains.
 
 ![Routed layout, M2 to M7](runs/layout.png)
 
-## State
+## Release 1.0
 
-The block is **signed off**: the whole `signoff` run on flow-r10 (commit
-439d332, RTL 7bea935) passed every check but the record, whose figures had
-moved from flow-r8's row beyond its tolerance, and a second whole run with
-`--record` wrote the new row of `runs/signoff.csv`. Antenna, frozen,
-rebuilt, levels and faults were not applicable (the kit has no antenna
-rules). `signoff/pending` is empty. Every own check passes on flow-r10 and
-fails on its bad input; the hand-off SDC checks were run again on the
-hand-off SDCs that the survey of both corners writes (below).
+Release 1.0 is the commit that adds this section and the release notes
+(`doc/release_notes.rst`); the record of its clean rebuild in
+`runs/runs.rst` names it. Its figures come from closure run flow-r10 (commit
+439d332) on the RTL frozen at commit 7bea935. The release changes no RTL and
+no flow stage, only the hand-off SDC writer, its check and the documents.
 
-A clean `make signoff` on a fresh clone of commit d3aa6c2 (run release-r2,
-8 threads, 60 minutes to GDS) rebuilt every stage database and the final
-netlist bit for bit equal to flow-r10's, and its sign-off passed with the
-record check comparing against `runs/signoff.csv`.
+- Sign-off: `signoff run signoff/dpd.toml --release` on flow-r10 ended in
+  **SIGNOFF PASS** with `signoff/pending` empty: 29 checks passed; frozen,
+  antenna, rebuilt, levels and faults were not applicable (nothing is frozen,
+  rebuilt or hardened below the block, the kit has no antenna rules, no
+  fault is listed) (`runs/signoff-release-r10.txt`). An earlier whole run
+  with `--record` wrote the row of `runs/signoff.csv` that the record check
+  compares against.
+- Own checks: all eight pass on flow-r10, and each fails on its bad input
+  (sixteen targets).
+- Rebuild: `make release NUM_CORES=8 SIGNOFF_JOBS=8` on a fresh clone runs
+  the flow to GDS, the views, `signoff run --release` and every own check.
+  `make signoff` is the same without the release bars and stays the way to
+  rebuild the design. At a fixed thread count the stage databases repeat
+  exactly: a clean `make signoff` of commit d3aa6c2 (run release-r2) rebuilt
+  every stage database and the final netlist bit for bit equal to
+  flow-r10's.
 
-flow-r10 is the closure run. It has a 2:1 die, eight scan chains of equal
-length with lockup latches, and a hold ECO in both modes (`runs/flow-r9.rst`).
-The timing against the block's known risks, the worst paths and the power
-by unit and clock domain are in the closure document (`doc/closure.rst`).
+Closed: function and latency in every bench run; setup and hold in both
+modes at the slow, typical and fast corners; clock insertion, spread and
+crossing skew; routing, DRC, LVS and static drop; eight balanced scan
+chains traced by a flush; the hand-off views, the self-contained SDC of each
+mode and the integration notes; every finding of the plan review (R1 to
+R19) with its test or run.
 
-Open points that sign-off does not judge:
+Open, none of them a sign-off item:
 
-- The hand-off SDCs name one reference pin for both corners with the budgets
-  shifted to sign-off's register at each corner, within 0.19 ps of sign-off's
-  port slacks (limit 0.5 ps). In shift that pin is a clock leaf buffer's
-  input, since no flip-flop of flow-r10 comes within 0.46 ps at both
-  corners; the budgets hold for this layout only (integration notes, hand-off
-  views).
 - Hold at the fast corner is +5.05 ps in both modes, at a write data pin of
   the capture-in RAM. That figure rests on the RAM's typical-only model and
   is an estimate. Flat timing at a top level can read hold inside a block a
@@ -48,11 +53,18 @@ Open points that sign-off does not judge:
 - Figures that rest on the RAM models (slack and skew at the RAM pins, RAM
   insertion, RAM power and its share of the drop) are estimates, and the GDS
   holds no RAM layout (integration notes, figures that rest on the RAM
-  models).
+  models). The 10% derate on the RAMs' cell delays covers neither the spread
+  between the corners nor their setup and hold checks.
 - The Liberty models cannot carry hold at the outputs (one clock-to-output
   arc), so output hold must be timed flat from the netlist and SPEF. Their
   other port slacks agree with flat timing within 4.9 ps, close to the 5 ps
   tolerance of `liberty-check`.
+- The hand-off SDCs name one reference pin for both corners with the budgets
+  shifted to sign-off's register at each corner, within 0.19 ps of sign-off's
+  port slacks (limit 0.5 ps). In shift that pin is a clock leaf buffer's
+  input, since no flip-flop of flow-r10 comes within 0.46 ps at both
+  corners; the budgets hold for this layout only (integration notes, hand-off
+  views).
 - The scan flush runs without delays; shift hold is sign-off's.
 - Mutant 5 survives the bench. A formal proof shows it equal to the RTL at
   the specified minimum reset length (`make formal`), which the mutant check
@@ -60,6 +72,19 @@ Open points that sign-off does not judge:
 - The shift repair before routing judges the shift port budgets against an
   earlier reference than sign-off's and repairs more than it needs. No ECO
   round checks func again after the shift round; sign-off does.
+- The clock report counts the lockup latches as registers of their launching
+  tree, so its worst clk_f/clk_q pair is a shift path through chain 0's
+  latch.
+
+## State
+
+flow-r10 is the closure run. It has a 2:1 die, eight scan chains of equal
+length with lockup latches, and a hold ECO in both modes (`runs/flow-r9.rst`).
+Its first whole sign-off run passed every check but the record, whose
+figures had moved from flow-r8's row beyond its tolerance; a second whole
+run with `--record` wrote the new row. The timing against the block's known
+risks, the worst paths and the power by unit and clock domain are in the
+closure document (`doc/closure.rst`).
 
 The RTL is frozen at commit 7bea935. Later RTL changes need a reason from a
 report, a review finding or a failing test.
@@ -106,6 +131,7 @@ and OpenROAD-flow-scripts (`$FLOW_HOME`, with its asap7 platform), Yosys with
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the vector and four-state checks, the formal proofs, the flow through detailed placement with its checks, and `signoff --early` on the placed database |
 | `make` or `make flow-route` | synthesis and every flow stage in `build/flow/` through the clock trees, shift-mode hold repair, routing, the hold ECO in func and in shift, fill and GDS, then the clock report at both corners |
 | `make signoff` | `make flow-route`, the hand-off views, the whole sign-off run and the own checks, each own check with its bad input |
+| `make release` | `make signoff` with sign-off's release bars (`signoff run --release`) |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and a self-contained SDC for each mode in `build/flow/views/` |
 | `make own-checks` | the own checks alone on an existing build and its sign-off run (`SIGNOFF_OUT`) |
 | `make path-report unit-images power-breakdown pin-map handoff-report` | worst-path excerpts, the placement and congestion pictures, power by unit and clock domain, the pin map and the hand-off SDC check tables of a build, copied to `runs/` |
@@ -142,7 +168,7 @@ plan review (faults found in the plan and in the signed-off block, and their
 tests), the integration notes (pins, clocks, chain alignment, constraints,
 scan, power, margins, figures that rest on the RAM models, hand-off views)
 and the closure document (the known risks against the closure run, power by
-unit and domain). `runs/` holds the table of flow runs with a record of each
+unit and domain), and the release notes of release 1.0. `runs/` holds the table of flow runs with a record of each
 run that decided something, the worst-path excerpts, pictures, pin map and
 power breakdown of the closure run, `runs/signoff.csv` the figures of the
 recorded sign-off run, and `signoff/pending` every open sign-off item with
