@@ -12,8 +12,11 @@ DPD actuator ``dpd``: release notes, 1.0
 Release 1.0 of ``dpd`` is the commit that adds these notes. Its layout is
 that of closure run flow-r10 (commit 439d332) on the RTL frozen at commit
 7bea935; the release commit changes neither the RTL nor any flow stage, so a
-rebuild gives the same databases. The record of the release rebuild in
-``runs/runs.rst`` names the release commit and the run.
+rebuild gives the same databases. The release commit is 3b14f22. Its clean
+rebuild, run release-r3 (``make release`` on a fresh clone), ended in SIGNOFF
+PASS under the release bars with every own check passing, and its sign-off
+figures, clock report and hand-off SDC check equal flow-r10's
+(``runs/signoff-release-r3.txt``).
 
 =====================  =========================================================
 Item                   Release 1.0

@@ -196,3 +196,17 @@ run that decided something is kept beside this table.
      - 60,083
      - 58.3%
      - signoff-release-r10.txt, handoff_sdc_check.txt
+   * - release-r3
+     - 3b14f22 (release 1.0)
+     - clean ``make release`` on a fresh clone: GDS, views, ``signoff run
+       --release``: SIGNOFF PASS (lock N/A outside the working tree), all 16
+       own-check targets pass; sign-off figures, clock report and hand-off
+       SDC check equal flow-r10's
+     - +99.9 (sign-off)
+     - 0
+     - +5.05 (both modes, FF, RAM input)
+     - 0
+     - 0
+     - 60,083
+     - 58.3%
+     - signoff-release-r3.txt

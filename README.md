@@ -14,9 +14,9 @@ scan chains.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section and the release notes
-(`doc/release_notes.rst`); the record of its clean rebuild in
-`runs/runs.rst` names it. Its figures come from closure run flow-r10 (commit
+Release 1.0 is commit 3b14f22, which added this section and the release
+notes (`doc/release_notes.rst`); later commits change only comments and
+records. Its figures come from closure run flow-r10 (commit
 439d332) on the RTL frozen at commit 7bea935. The release changes no RTL and
 no flow stage, only the hand-off SDC writer, its check and the documents.
 
@@ -36,6 +36,12 @@ no flow stage, only the hand-off SDC writer, its check and the documents.
   exactly: a clean `make signoff` of commit d3aa6c2 (run release-r2) rebuilt
   every stage database and the final netlist bit for bit equal to
   flow-r10's.
+- Release rebuild: `make release NUM_CORES=8 SIGNOFF_JOBS=8` on a fresh
+  clone of 3b14f22 (run release-r3, about 110 minutes) ended in SIGNOFF PASS
+  under the release bars with every own check passing; its sign-off figures,
+  clock report and hand-off SDC check equal flow-r10's, so the figures here
+  are the release's (`runs/signoff-release-r3.txt`). The clone lay where
+  sign-off finds no lock to compare, so its lock check read N/A.
 
 Closed: function and latency in every bench run; setup and hold in both
 modes at the slow, typical and fast corners; clock insertion, spread and
