@@ -176,7 +176,7 @@ SIGNOFF_OUT    ?= build/signoff/dpd
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 
-.PHONY: signoff signoff-run own-checks release
+.PHONY: signoff signoff-1.0 signoff-run own-checks release release-1.0
 
 signoff-run: $(FLOW_BUILD)/final.gds
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
@@ -191,24 +191,52 @@ OWN_CHECKS := flow-check flow-check-case clock-report clock-report-fails vt-chec
 own-checks:
 	scripts/run_checks.sh $(OWN_CHECKS)
 
-signoff:
+# Release 1.0 alone: the flow to GDS, the views, sign-off and the own checks
+signoff-1.0:
 	scripts/run_checks.sh flow-route views signoff-run $(OWN_CHECKS)
+
+release-1.0:
+	$(MAKE) --no-print-directory signoff-1.0 SIGNOFF_RELEASE=--release
+
+# Release 1.1: the hold-margin ECO on the release 1.0 database
+include eco/eco.mk
+
+# Release 1.2: the functional ECO (STATUS.SATURATED) on the release 1.1
+# database
+include eco/eco2.mk
+
+# Every release from a clean checkout: release 1.0 to GDS, the ECO of 1.1
+# on it and the ECO of 1.2 on that, each with its views, its sign-off run
+# and its own checks. Each ECO reads sign-off's run on the release before,
+# so the sign-off runs and the ECOs follow one another; views and own checks
+# run beside them. The scan flush takes four jobs there, beside an eight
+# thread ECO.
+RELEASE_STEPS := \
+    route       flow-route \; \
+    signoff-1.0 signoff-run \| views \; \
+    eco-1.1     eco \| $(OWN_CHECKS) \; \
+    signoff-1.1 eco-signoff-run \| eco-views \; \
+    eco-1.2     eco2 \| $(ECO_OWN_CHECKS) \; \
+    signoff-1.2 eco2-signoff-run \| eco2-views \; \
+    checks-1.2  $(ECO2_OWN_CHECKS)
+
+signoff:
+	SCAN_JOBS=4 scripts/run_releases.sh $(RELEASE_STEPS)
 
 # A release build: the same, with sign-off's release bars, under which
 # nothing may be open
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release
 
-# Release 1.1: the hold-margin ECO on the release 1.0 database
-include eco/eco.mk
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-# Function checks with mutants and coverage, the own checks, then the flow
-# through detailed placement with its checks and sign-off's early run
-CI_CHECKS := function coverage vectors-check xprop xprop-fault formal formal-fails \
+# Function checks with mutants and coverage, of release 1.0's RTL and of the
+# release 1.2 copy, the own checks, then the flow through detailed placement
+# with its checks and sign-off's early run
+CI_CHECKS := function coverage eco2-function eco2-coverage vectors-check xprop xprop-fault formal formal-fails \
              flow-place flow-check-case flow-stage-faults flow-early
 
 function:

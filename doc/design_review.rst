@@ -212,3 +212,102 @@ reading of the signed-off block as an integrator takes it.
      - The func ECO round drives each ``dout`` or ``sync_out`` port with less
        than 100 ps of setup from its register through a cell of its own.
      - Sign-off of flow-r10: setup +99.9 ps in func at the slow corner.
+
+2 Findings on release 1.2
+=========================
+
+The plan of the release 1.2 change (``STATUS.SATURATED`` as an ECO on the
+release 1.1 layout) was reviewed the same way. Rows E1 to E5 are its
+findings, E6 to E8 were found while the ECO was made. The bench cases named
+below are parts of run ``saturation`` of the 1.2 copy's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A copy of the ``REPHASED`` hand-over, in which a new event holds off
+       the release, never reports clipping on every sample and loses it
+       after a clear.
+     - high
+     - A saturation that finds a hand-over running is kept pending and
+       starts the next hand-over as soon as that one ends (specification,
+       section 8.2).
+     - Bench cases "clipping on every sample" (set again after each of 8
+       clears) and "saturations closer than one hand-over"; fault
+       ``saturation_pending_dropped`` fails them.
+   * - E2
+     - A one-cycle ``clk_f`` bit is lost by ``clk_h`` when no ``clk_h``
+       edge falls in its cycle, and a re-phasing sync stretches ``clk_h``;
+       sign-off's crossings check does not see this step.
+     - high
+     - The hand-over runs from ``clk_f`` straight to ``aclk`` through the
+       project's two-flop synchronizers; no ``clk_h`` or ``clk_q`` register
+       is on the way, so there is no such step (section 8.2).
+     - Bench case "divider phases and a re-phasing sync" (a saturation in
+       each ``clk_f`` phase and ten in the cycles after a re-phasing sync,
+       each seen within the bound); sign-off's crossings check on the 1.2
+       layout with the two new synchronizer entries.
+   * - E3
+     - The shared settings' design key ties every configuration to release
+       1.0's RTL and bench, so the 1.2 bench, mutants and RTL check would
+       judge the wrong design.
+     - high
+     - The design key left the shared settings: releases 1.0 and 1.1 name
+       ``design.json``, release 1.2 the description of its patched copy.
+     - Sign-off of the 1.2 layout (bench, mutants, coverage, RTL check and
+       faults on the copy); ``eco2-function`` in CI.
+   * - E4
+     - Rerouting moves untouched RAM write data wires, so hold at +11.31 ps
+       can fall under +10 ps unless a round after routing repairs every
+       endpoint.
+     - medium
+     - A hold round on sign-off's timing of the routed logic change buffers
+       every endpoint under +12 ps in either mode, new or old.
+     - Sign-off of the 1.2 layout (``runs/eco2.rst``).
+   * - E5
+     - ``rst_n`` soon after a clipped sample can clear the flag's hand-over
+       before ``aclk`` takes it, and an ``aresetn`` during a hand-over can
+       leave a stale flag that reads as a new saturation.
+     - medium
+     - The loss window after ``rst_n`` is stated (14 ``aclk`` cycles). The
+       ``aclk`` side's synchronizer and acknowledge have no reset and keep
+       following the request through ``aresetn``, so a hand-over that ran
+       before the reset is used up while the flag is held at 0 (section 8.4).
+     - Bench cases "``rst_n`` sweep" (0 to 36 cycles, flag kept from the
+       2nd cycle on) and "``aresetn`` sweep" (-6 to +34 cycles, never a
+       stale flag); faults ``saturation_stale_after_aresetn`` and
+       ``saturation_cleared_by_rst_n`` fail them.
+   * - E6
+     - Release 1.2's synthesis restructures logic that its RTL change does
+       not touch (the netlist has 83 more cells), and sign-off's
+       equivalence check cannot prove some of it against the release 1.1
+       layout: 16 bits of the second interpolator with the patch as first
+       written, one multiplier bit of engine 0 with the new code at the end
+       of each module.
+     - high
+     - The ECO reads sign-off's equivalence check of the release 1.1 layout
+       against the 1.2 netlist, and copies the cone of every register that
+       it leaves undecided, as for a changed one (``ii_low[23]`` of engine
+       0, 243 cells).
+     - Sign-off's equivalence check of the 1.2 layout.
+   * - E7
+     - The new synchronizers' first stages are timed in shift, where every
+       root takes ``scan_clk`` and the ``aclk`` tree is about 80 ps later
+       than ``clk_f``'s: after the logic change, hold missed by 64 ps there.
+     - medium
+     - The hold round allows up to eight buffers at one endpoint.
+     - Sign-off of the 1.2 layout, hold in shift at every corner.
+   * - E8
+     - A sign-off configuration that is edited is a prerequisite of the
+       equivalence run that the ECO reads, so an edit ran the ECO rounds
+       again, at another thread count.
+     - low
+     - The equivalence run no longer depends on the configuration, and a
+       netlist difference equal to the last keeps its date.
+     - ``make -n eco2`` after an edit of the configuration.

@@ -164,3 +164,41 @@ after ``rst_n`` ends                                   from the 8th cycle on it 
 register access in the first cycle after ``rst_n``     completes normally
 ends
 =====================================================  ==================================================
+
+6 Release 1.2
+=============
+
+Release 1.2 changes two registers and nothing else in the register map, the
+transfers or the request ordering of sections 2 to 5.
+
+==============  ==============  ======  ==========  ================================================
+Offset          Name            Access  Reset       Description
+==============  ==============  ======  ==========  ================================================
+0x0000          ID              RO      0x44504402  block identifier and version (02: release 1.2)
+0x0010          STATUS          RO/W1C  0           bits 0 to 7 as in section 2; bit 8 below
+==============  ==============  ======  ==========  ================================================
+
+=====  ================  =====================================================
+Bit    Name              Meaning
+=====  ================  =====================================================
+8      SATURATED         the output add's saturation changed a value that
+                         ``dout`` carried, in I or in Q, since the bit was
+                         last cleared (write 1 to clear, cleared by
+                         ``aresetn``, kept through ``rst_n``; a setting in
+                         the same ``aclk`` cycle as a write-one-to-clear
+                         wins)
+=====  ================  =====================================================
+
+A blanked output sample does not set ``SATURATED``, nor does a sum of
+exactly +32767 or -32768. The bit reads 1 at most 16 ``aclk`` cycles after
+``dout`` carries a saturated sample (5 when no earlier saturation is being
+handed over), in any divider phase and across a re-phasing sync. Every
+saturation sets it, so with clipping that goes on it reads 1 again after a
+write-one-to-clear. A saturation followed by ``rst_n`` within 14 ``aclk``
+cycles can be lost; after ``aresetn`` the bit reads 1 only for a saturation
+that ``dout`` carried after ``aresetn`` fell. Section 8 of the specification
+gives the hand-over and the derivation of these figures.
+
+A write of 1 to bit 8 clears ``SATURATED`` exactly as a write of 1 to bit 3
+clears ``REPHASED``; a write of 0 leaves it. Other bits of ``STATUS`` are
+unchanged by release 1.2.

@@ -512,3 +512,119 @@ the north centre and below the engine 0 bank pair (``runs/congestion.png``).
 The RTL is frozen at commit 7bea935, the last commit that changed ``rtl/``.
 Every later change to the RTL must be justified by a report, a review
 finding or a failing test, which its commit message names.
+
+8 Release 1.2: output saturation flag
+=====================================
+
+Release 1.2 adds one requirement to this specification and changes nothing
+else: ports, latency (``L`` = 82), throughput, the other registers and their
+outcomes stay as sections 1 to 7 give them. The register interface is
+given in the interface specification, section 6. Release 1.2 is made as an
+ECO on the release 1.1 layout; its RTL is release 1.0's with the release 1.2
+patch applied (``eco/release_1_2.patch``).
+
+8.1 What sets the flag
+----------------------
+
+The output add ``y[n] = sat16(x[n] + w[n])`` (section 2.6) saturates when
+its 17-bit sum lies outside -32768 to +32767. ``STATUS.SATURATED`` is set
+when such a saturation changes a value that ``dout`` carries, in I or in Q:
+
+* a sum of exactly +32767 or -32768 is not changed, and sets nothing;
+* a blanked output cycle (section 3.2) carries no result, and sets nothing,
+  whatever the sum;
+* every saturated result sets the flag, including one in every cycle.
+
+The ``clk_f`` side marks each cycle in which ``dout`` carries a saturated
+result (register ``saturation`` in the output stage, loaded on the same
+edge as ``dout``).
+
+8.2 Hand-over to ``aclk``
+-------------------------
+
+The mark crosses from ``clk_f`` straight to ``aclk`` by a four-phase
+handshake; it never passes a ``clk_h`` or ``clk_q`` register, so neither the
+divider phase nor a sync that stretches ``clk_h`` and ``clk_q`` (section 3.2)
+changes it.
+
+* ``clk_f`` side: a mark that finds no hand-over running (request low, and
+  acknowledge seen low) raises the request level in the next cycle. A mark
+  that finds one running is kept pending, and the pending mark raises the
+  request as soon as that hand-over has ended. Marks that arrive while one is
+  pending join it. The request falls when the acknowledge is seen high.
+* ``aclk`` side: the request passes a two-flop synchronizer; the
+  acknowledge is its output one ``aclk`` cycle later, and returns through a
+  two-flop synchronizer on ``clk_f``. Each rising edge of the synchronized
+  request sets ``SATURATED`` once.
+
+So no saturation is dropped: every one is followed by a setting of the flag
+no earlier than the cycle in which ``dout`` carries it. A saturation that
+arrives while an earlier one is being handed over sets the flag again after
+that hand-over, so clipping that goes on sets the flag again after every
+write-one-to-clear.
+
+8.3 Visibility bound
+--------------------
+
+Each synchronizer passes a level change in two or three edges of its clock
+(three when its first stage resolves late), so one hand-over takes at most
+4 ``aclk`` cycles up and 2 (4 ``clk_f`` cycles) back each way. With
+``T_a`` the ``aclk`` period (twice the ``clk_f`` period):
+
+===============================================  ========================
+Case                                             ``SATURATED`` reads 1 at
+                                                 most this long after
+                                                 ``dout`` carries the
+                                                 saturated sample
+===============================================  ========================
+no hand-over running                             ``4.5 T_a`` (5 ``aclk``
+                                                 cycles)
+a hand-over started in the same cycle (worst)    ``16 T_a`` (16 ``aclk``
+                                                 cycles, 28.9 ns)
+===============================================  ========================
+
+The worst case adds the running hand-over (acknowledge up 4, request down 2,
+acknowledge down 4, request up again 2 ``aclk`` cycles) to the pending
+mark's own 4. Without late resolution the figures are 3.5 and 12 ``aclk``
+cycles. The bound holds in every ``clk_f`` phase of the divider and across a
+re-phasing sync, because the path holds only ``clk_f`` and ``aclk``
+registers.
+
+8.4 Resets
+----------
+
+* ``aresetn`` clears ``SATURATED`` and holds it at 0 until the ``aclk``
+  reset synchronizer releases. ``rst_n`` leaves it as it is.
+* ``rst_n`` clears the ``clk_f`` side: the mark, the pending mark and the
+  request. A saturation is in ``STATUS`` if ``rst_n`` falls 14 ``aclk``
+  cycles (28 ``clk_f`` cycles, 25.3 ns) or more after ``dout`` carried it:
+  its request has risen by ``12 T_a`` at the latest, and the first stage of
+  the ``aclk`` synchronizer takes it within two more ``aclk`` edges.
+  ``rst_n`` falling sooner can lose it (within ``1.5 T_a`` to ``2.5 T_a``
+  when no hand-over was running). The request falling at ``rst_n`` never
+  sets the flag, since only a rising edge does. After ``rst_n`` the
+  ``clk_f`` side's synchronizer reads the acknowledge as low for two cycles
+  even if it is still high; no mark can arrive then, because ``dout`` is
+  blanked for at least ``K`` = 118 cycles after ``rst_n`` ends and the
+  acknowledge falls within 4 ``aclk`` cycles of the request.
+* ``aresetn`` does not reset the ``aclk`` side's synchronizer or its
+  acknowledge register: they keep following the request through the reset,
+  so a hand-over running when ``aresetn`` falls ends normally, and a rising
+  request edge that reaches the synchronizer's output while the flag is
+  held at 0 is used up. The edge of a saturation that ``dout`` carried at
+  time ``t`` reaches it by ``t + 15 T_a`` (request up by ``12 T_a``, then
+  three edges). An ``aresetn`` of at least the minimum length (16 ``aclk``
+  cycles, section 3.3) that falls at or after ``t`` holds the flag past that
+  time, so after ``aresetn`` the flag reads 1 only for a saturation that
+  ``dout`` carried after ``aresetn`` fell.
+* At power-up the ``aclk`` side's synchronizer starts unknown. It follows
+  the request, which ``rst_n`` clears, within 3 ``aclk`` cycles: ``aresetn``
+  must end at least 4 ``aclk`` cycles after ``rst_n`` is first applied
+  (both resets applied together for the minimum length meet this).
+
+8.5 Identification
+------------------
+
+``ID`` reads ``0x44504402`` (version 02) in release 1.2, so that software
+can tell the release that has ``SATURATED`` apart from releases 1.0 and 1.1
+(``0x44504401``).

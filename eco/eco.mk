@@ -42,7 +42,7 @@ ECO_ROUND1_SIGNOFF ?= build/signoff/dpd_eco1_round1
 define eco_round
 	@mkdir -p $(1)/logs $(1)/reports
 	FLOW_BUILD=$(1) ECO_START=$(2) ECO_SIGNOFF=$(3) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
-	    ECO_NAME=$(4) ECO_SIBLING_GUARD=$(5) \
+	    ECO_NAME=$(4) ECO_SIBLING_GUARD=$(5) ECO_MAX_BUFFERS=$(if $(6),$(6),3) \
 	    /usr/bin/time -f "hold_margin elapsed %e s, peak %M kB" \
 	    $(OPENROAD_RUN) $(ECO_SCRIPT) 2>&1 | tee $(1)/logs/hold_margin.log
 endef

@@ -18,6 +18,7 @@
 #   ECO_HOLD_TARGET  hold slack to reach in this session, ps
 #   ECO_NAME         prefix of the new cells and nets of this round
 #   ECO_MACRO_GUARD, ECO_SIBLING_GUARD  see below (0 unless set)
+#   ECO_MAX_BUFFERS  hold buffers at one endpoint at most (3 unless set)
 # Outputs in FLOW_BUILD: routed.odb, reports/hold_margin.txt (the session's
 # figures), hold_margin_buffers.tsv (each endpoint, its buffers and the
 # estimate), hold_margin_cells.tsv (the new cells) and fillers_start.tsv
@@ -41,7 +42,7 @@ set cell_prefix [setting ECO_NAME eco1_hold]
 set buffer_cell  BUFx2_ASAP7_75t_L
 set setup_floor  100.0
 set setup_cost   25.0
-set max_buffers  3
+set max_buffers  [setting ECO_MAX_BUFFERS 3]
 
 file mkdir $build/reports
 set summary [open $build/reports/hold_margin.txt w]

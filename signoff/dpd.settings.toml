@@ -1,10 +1,12 @@
 # ----------------------------------------------------------------------------
 # dpd.settings.toml : sign-off settings of the dpd block that every
 # configuration of it includes (release 1.0 in dpd.toml, the hold-margin
-# ECO of release 1.1 in dpd_eco1.toml)
+# ECO of release 1.1 in dpd_eco1.toml, the functional ECO of release 1.2 in
+# dpd_eco2.toml)
 # ----------------------------------------------------------------------------
 
-design = "design.json"
+# The design description is not shared: releases 1.0 and 1.1 name design.json
+# (rtl/ and the bench), release 1.2 the description of its patched copy.
 
 # Own models: the kit's RAM model ORs writes and its register file model has
 # other ports

@@ -6,6 +6,9 @@
 # configuration of the block shares
 include = ["signoff/dpd.limits.toml", "signoff/dpd.settings.toml"]
 
+# The design description of release 1.0: rtl/ and the bench
+design = "design.json"
+
 # Flow build folder; another run's folder is chosen with -D flow=...
 [vars]
 flow = "build/flow"

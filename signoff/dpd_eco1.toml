@@ -6,6 +6,9 @@
 # The same limits, modes and settings as release 1.0 (dpd.toml)
 include = ["signoff/dpd.limits.toml", "signoff/dpd.settings.toml"]
 
+# The design description of release 1.0: the ECO changes no logic
+design = "design.json"
+
 # The ECO's build folder, and the release 1.0 flow build that it starts from
 [vars]
 flow  = "build/eco1"
