@@ -394,3 +394,39 @@ Liberty and SDC files; its floorplan, pin assignment and clock tree
 balancing need no change, since the block's insertion is within 0.3 ps of
 release 1.0's at the registers and within 3.9 ps at the RAM clock pins
 (clock report, eco1-r6 against flow-r10).
+
+11 Changes for the top in release 1.2
+=====================================
+
+Release 1.2 adds ``STATUS.SATURATED`` as a logic ECO on release 1.1's final
+database and moves no release 1.1 cell (run eco2-r2; ``make eco2-views``
+writes its views into ``build/eco2/views/``). The register map changes in two
+places, which the interface specification gives in its section 6.
+
+==============  ============  ========================================  =====================================
+Register        Offset        Release 1.1                               Release 1.2
+==============  ============  ========================================  =====================================
+``ID``          0x0000        0x44504401                                0x44504402
+``STATUS``      0x0010        bits 0 to 7; bit 8 reads 0, writes are    bit 8 ``SATURATED`` (RO/W1C)
+                              ignored
+==============  ============  ========================================  =====================================
+
+Software that polls ``STATUS`` clears ``SATURATED`` with a write of 1 to bit
+8 and reads it at least 16 ``aclk`` cycles after the last output sample of
+interest; a flag set within 14 ``aclk`` cycles before ``rst_n`` can be lost
+(specification, section 8). What the top level sees changes as follows.
+
+=====================  =========================================================
+View                   Release 1.2 against release 1.1
+=====================  =========================================================
+LEF and pins           byte for byte release 1.1's abstract
+Liberty                largest arc change 21.33 ps slow and 10.65 ps fast, the
+                       clock-to-output arc of ``s_axi_rvalid``; setup
+                       constraints at most 7.85 ps (``aresetn``)
+Netlist, SPEF          420 more cells (``eco2_cell_*``, nine new flops,
+                       ``eco2_hold*``), 33 fewer
+Power                  48.74 mW at the workload, 0.06 mW more
+=====================  =========================================================
+
+A top that has integrated release 1.1 takes release 1.2's netlist, SPEF,
+Liberty and SDC files; its floorplan and pin assignment need no change.

@@ -37,3 +37,23 @@ dpd_eco1,setup_slack_ns,0.100425
 dpd_eco1,synth_cells,52981
 dpd_eco1,timed_endpoints,26146
 dpd_eco1,wire_length_um,243556
+dpd_eco2,bench_cycles,43976
+dpd_eco2,bench_latency_cycles,82
+dpd_eco2,bench_saturation_visible_cycles,6
+dpd_eco2,bench_throughput_msps,1106.19
+dpd_eco2,bench_workload_end_ns,25671.8
+dpd_eco2,bench_workload_start_ns,17804.3
+dpd_eco2,cell_area_um2,8090.38
+dpd_eco2,core_area_um2,21499.1
+dpd_eco2,die_area_um2,22633.4
+dpd_eco2,excepted_endpoints,374
+dpd_eco2,exceptions,18
+dpd_eco2,hold_slack_ns,0.012005
+dpd_eco2,latency_spread_cycles,0
+dpd_eco2,max_delays_ns,2.71267
+dpd_eco2,period_ns,0.904224
+dpd_eco2,power_mw,48.7364
+dpd_eco2,setup_slack_ns,0.100345
+dpd_eco2,synth_cells,53064
+dpd_eco2,timed_endpoints,26182
+dpd_eco2,wire_length_um,246475

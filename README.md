@@ -12,6 +12,37 @@ scan chains.
 
 ![Routed layout of release 1.1 (run eco1-r6), M2 to M7, drawn by scripts/layout_image.py](runs/layout.png)
 
+## Release 1.2 (in progress)
+
+Release 1.2 adds `STATUS.SATURATED` (bit 8, RO/W1C) and reads `ID` as
+`0x44504402` (specification, section 8; interface specification, section
+6). It is a functional ECO on release 1.1's database in `build/eco2/`
+(`make eco2`): `eco/release_1_2.patch` is applied to a copy of the RTL,
+bench and model, the copy is synthesized with release 1.0's script,
+`eco/netlist_diff.py` finds the changed and new registers, and
+`eco/functional_eco.tcl` copies their cones into the layout, followed by a
+hold round. Figures from ECO run eco2-r2 at commit 716c07f
+(`runs/eco2.rst`):
+
+- `signoff run signoff/dpd_eco2.toml --record`: **SIGNOFF PASS**;
+  `--release` on the same database: **SIGNOFF PASS**, `signoff/pending`
+  empty (`runs/signoff-eco2-r2.txt`, `runs/signoff-eco2-release.txt`).
+- Hold +12.01 ps in both modes at FF, setup +100.35 ps at SS; 420 cells
+  added, 33 removed, none moved or resized; area 8,090.4 um2 (+0.48%),
+  power 48.74 mW (+0.12%), drop 1.01%; LEF unchanged.
+- Bench of the 1.2 copy: all twelve runs pass, visibility 6 aclk cycles
+  measured (bound 16), coverage 99.2% / 98.6%, mutants 29/30 and 20/20,
+  nine faults of the flag caught.
+
+Open for release 1.2: the own checks on its database (started, not
+finished), its clock report against release 1.1's, the integration and
+release notes' remaining figures, and one `make release` from an empty
+folder in a fresh clone. `make signoff` and `make release` now rebuild all
+three releases (`scripts/run_releases.sh`); they have not yet been run
+whole. One multiplier bit (`ii_low[23]` of engine 0) got a copied cone of
+243 cells because sign-off's equivalence check could not prove it against
+the release 1.1 layout.
+
 ## Release 1.1
 
 Release 1.1 is commit a639a57, which added this section and its release
