@@ -207,18 +207,19 @@ include eco/eco2.mk
 
 # Every release from a clean checkout: release 1.0 to GDS, the ECO of 1.1
 # on it and the ECO of 1.2 on that, each with its views, its sign-off run
-# and its own checks. Each ECO reads sign-off's run on the release before,
-# so the sign-off runs and the ECOs follow one another; views and own checks
-# run beside them. The scan flush takes four jobs there, beside an eight
-# thread ECO.
+# and its own checks. An ECO reads only sign-off's parasitics and endpoint
+# slacks of the release before (a run of those two checks), so the ECOs
+# follow one another while each release's whole sign-off run, its views
+# and its own checks run beside the next ECO, in a lane of four jobs. The
+# synthesis of the 1.2 copy runs beside release 1.0's flow. Eight threads
+# of an ECO or the flow and a lane of four use 12 of 15 cores.
+SIDE_JOBS ?= 4
 RELEASE_STEPS := \
-    route       flow-route \; \
-    signoff-1.0 signoff-run \| views \; \
-    eco-1.1     eco \| $(OWN_CHECKS) \; \
-    signoff-1.1 eco-signoff-run \| eco-views \; \
-    eco-1.2     eco2 \| $(ECO_OWN_CHECKS) \; \
-    signoff-1.2 eco2-signoff-run \| eco2-views \; \
-    checks-1.2  $(ECO2_OWN_CHECKS)
+    route       flow-route \| eco2-synth \; \
+    eco-1.1     eco \| SIGNOFF_JOBS=$(SIDE_JOBS) signoff-run views $(OWN_CHECKS) \; \
+    eco-1.2     eco2 \| SIGNOFF_JOBS=$(SIDE_JOBS) eco-signoff-run eco-views $(ECO_OWN_CHECKS) \; \
+    signoff-1.2 eco2-signoff-run \| eco2-views \| $(filter-out eco2-handoff% eco2-liberty%,$(ECO2_OWN_CHECKS)) \; \
+    checks-1.2  $(filter eco2-handoff% eco2-liberty%,$(ECO2_OWN_CHECKS))
 
 signoff:
 	SCAN_JOBS=4 scripts/run_releases.sh $(RELEASE_STEPS)

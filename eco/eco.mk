@@ -10,7 +10,7 @@
 ECO_BUILD         ?= build/eco1
 ECO_CONFIG        := signoff/dpd_eco1.toml
 ECO_SIGNOFF_OUT   ?= build/signoff/dpd_eco1
-ECO_START_SIGNOFF ?= build/signoff/dpd
+ECO_START_SIGNOFF ?= build/signoff/dpd_start
 ECO_HOLD_TARGET   ?= 12.0
 ECO_SCRIPT        := eco/hold_margin.tcl
 
@@ -20,11 +20,20 @@ ECO_SCRIPT        := eco/hold_margin.tcl
         eco-handoff-sdc-check eco-handoff-sdc-check-fails eco-liberty-check eco-liberty-check-fails
 
 # ============================================================================
-# Sign-off's run on release 1.0, which the ECO reads
+# Sign-off's parasitics and timing of release 1.0, which the ECO reads
 # ============================================================================
 
+# The ECO reads only the SPEF and the endpoint slacks, which a run of
+# sign-off's parasitics and slack checks alone gives in about 3 minutes,
+# equal to a whole run's (the same SPEF but for its date line, the same
+# endpoint slacks). Release 1.0's whole sign-off run can then go on beside
+# the ECO.
 $(ECO_START_SIGNOFF)/report.json: $(FLOW_BUILD)/final.gds
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_OUT=$(ECO_START_SIGNOFF) SIGNOFF_RECORD=
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) --only parasitics,slack --out $(ECO_START_SIGNOFF) \
+	    -j $(SIGNOFF_JOBS) > $(FLOW_BUILD)/logs/eco_start_signoff.log 2>&1 || true
+	tail -n 3 $(FLOW_BUILD)/logs/eco_start_signoff.log
+	jq -e '.checks.parasitics.status == "pass" and (.checks.slack.status | IN("pass", "fail"))' $@
 
 # ============================================================================
 # The ECO

@@ -59,6 +59,9 @@ eco2-function: $(ECO2_DESIGN)
 $(ECO2_BUILD)/synth/synth.v: $(ECO2_DESIGN) $(wildcard $(ECO2_SRC)/rtl/*.sv) $(FLOW_CONFIG) constraints/func.sdc
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO2_BUILD)/synth DESIGN_JSON=$(ECO2_DESIGN)
 
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_BUILD)/synth/synth.v
+
 ECO2_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
                $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
 
@@ -97,14 +100,22 @@ ECO2_ROUND1         := $(ECO2_BUILD)/round1
 ECO2_ROUND1_SIGNOFF ?= build/signoff/dpd_eco2_round1
 ECO2_SIGNOFF_OUT    ?= build/signoff/dpd_eco2
 
-# Sign-off's run on release 1.1, which round 1 reads
-$(ECO_SIGNOFF_OUT)/report.json: $(ECO_BUILD)/final.gds
-	$(MAKE) --no-print-directory eco-signoff-run
+# Sign-off's parasitics of release 1.1, which round 1 reads: a run of the
+# parasitics and slack checks alone, as for release 1.1's ECO, so that
+# release 1.1's whole sign-off run can go on beside this ECO
+ECO2_START_SIGNOFF ?= build/signoff/dpd_eco1_start
+
+$(ECO2_START_SIGNOFF)/report.json: $(ECO_BUILD)/final.gds $(ECO_CONFIG)
+	@mkdir -p $(ECO2_BUILD)/logs
+	$(SIGNOFF) run $(ECO_CONFIG) -D flow=$(ECO_BUILD) --only parasitics,slack --out $(ECO2_START_SIGNOFF) \
+	    -j $(SIGNOFF_JOBS) > $(ECO2_BUILD)/logs/start_signoff.log 2>&1 || true
+	tail -n 3 $(ECO2_BUILD)/logs/start_signoff.log
+	jq -e '.checks.parasitics.status == "pass" and (.checks.slack.status | IN("pass", "fail"))' $@
 
 $(ECO2_ROUND1)/routed.odb: eco/functional_eco.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(ECO2_BUILD)/diff/diff.json \
-        $(ECO_BUILD)/final.odb $(ECO_SIGNOFF_OUT)/report.json
+        $(ECO_BUILD)/final.odb $(ECO2_START_SIGNOFF)/report.json
 	@mkdir -p $(ECO2_ROUND1)/logs $(ECO2_ROUND1)/reports
-	FLOW_BUILD=$(ECO2_ROUND1) ECO_START=$(ECO_BUILD)/final.odb ECO_SIGNOFF=$(ECO_SIGNOFF_OUT) \
+	FLOW_BUILD=$(ECO2_ROUND1) ECO_START=$(ECO_BUILD)/final.odb ECO_SIGNOFF=$(ECO2_START_SIGNOFF) \
 	    ECO_DIFF=$(ECO2_BUILD)/diff/diff.json ECO_CHAINS=$(ECO_BUILD)/reports ECO_NAME=eco2 \
 	    /usr/bin/time -f "functional_eco elapsed %e s, peak %M kB" \
 	    $(OPENROAD_RUN) eco/functional_eco.tcl 2>&1 | tee $(ECO2_ROUND1)/logs/functional_eco.log

@@ -13,14 +13,19 @@ times=build/checks/times.tsv
 echo -e "# step\ttarget\tseconds\tresult" > "$times"
 failed=0
 
-# A lane: targets in order, each timed
+# A lane: targets in order, each timed. A word NAME=VALUE is a make variable
+# for the lane's later targets (a lane beside an ECO takes fewer jobs).
 lane() {
     local step=$1
     shift
-    local target start result
+    local target start result vars=()
     for target in "$@"; do
+        if [[ "$target" == *=* ]]; then
+            vars+=("$target")
+            continue
+        fi
         start=$(date +%s)
-        if make --no-print-directory "$target" > "build/checks/$target.log" 2>&1; then
+        if make --no-print-directory "$target" "${vars[@]}" > "build/checks/$target.log" 2>&1; then
             result=pass
             echo "CHECK PASS $target ($(( $(date +%s) - start )) s)"
         else
