@@ -202,8 +202,18 @@ eco2-flow-check-case: eco2 tests/cases/floorplan_misplaced.tcl scripts/check_flo
 	grep "CHECK MISS: die .* target 2:1" $(ECO2_FLOOR_CASE)/check.log
 	grep "CHECK FAIL" $(ECO2_FLOOR_CASE)/check.log
 
-eco2-clock-report eco2-clock-report-fails eco2-vt-check eco2-vt-check-fails \
-eco2-scan-flush eco2-scan-flush-fails: eco2-%: eco2
+# The clock report gives each new flop of the netlist difference on a line
+# of its own
+ECO2_NEW_FLOPS := $(ECO2_BUILD)/reports/new_flops.txt
+
+$(ECO2_NEW_FLOPS): $(ECO2_BUILD)/diff/diff.json
+	@mkdir -p $(dir $@)
+	jq -r '"# new flops of release 1.2, from $<", (.new_registers[].instance)' $< > $@
+
+eco2-clock-report eco2-clock-report-fails: eco2-%: eco2 $(ECO2_NEW_FLOPS)
+	$(ECO2_MAKE) $* CHECK_ODB=$(ECO2_BUILD)/final.odb CLOCK_NEW_FLOPS=$(ECO2_NEW_FLOPS)
+
+eco2-vt-check eco2-vt-check-fails eco2-scan-flush eco2-scan-flush-fails: eco2-%: eco2
 	$(ECO2_MAKE) $* CHECK_ODB=$(ECO2_BUILD)/final.odb
 
 eco2-handoff-sdc-check eco2-handoff-sdc-check-fails eco2-liberty-check eco2-liberty-check-fails: eco2-%: eco2-views
@@ -221,3 +231,17 @@ eco2-signoff:
 
 eco2-release:
 	$(MAKE) --no-print-directory eco2-signoff SIGNOFF_RELEASE=--release
+
+# ============================================================================
+# Run record of release 1.2 against release 1.1
+# ============================================================================
+
+# Every slack item of sign-off's runs side by side, and the worst paths of
+# the changed logic; runs/ keeps a copy of each
+.PHONY: eco2-record
+eco2-record: $(ECO2_BUILD)/diff/diff.json
+	@mkdir -p $(ECO2_BUILD)/reports
+	python3 scripts/compare_slack.py --before $(ECO_SIGNOFF_OUT)/report.json --after $(ECO2_SIGNOFF_OUT)/report.json \
+	    --before-name "Release 1.1" --after-name "Release 1.2" --out $(ECO2_BUILD)/reports/slack_compare.rst
+	python3 scripts/eco_new_paths.py --diff $< --after $(ECO2_SIGNOFF_OUT) --before $(ECO_SIGNOFF_OUT) \
+	    --out $(ECO2_BUILD)/reports/new_paths.txt

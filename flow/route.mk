@@ -87,12 +87,13 @@ flow-route: $(FLOW_BUILD)/final.gds clock-report
 CLOCK_ODB ?= $(FLOW_BUILD)/final.odb
 CLOCK_TAG  = $(basename $(notdir $(CLOCK_ODB)))
 CLOCK_REPORT_RUN := scripts/clock_report_modes.tcl
+CLOCK_NEW_FLOPS  ?=
 
 clock-report: $(CLOCK_ODB) $(CLOCK_REPORT) $(CLOCK_REPORT_RUN)
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	status=0; \
 	for corner in slow fast; do \
-	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner FLOW_BUILD=$(FLOW_BUILD) \
+	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner FLOW_BUILD=$(FLOW_BUILD) CLOCK_NEW_FLOPS=$(CLOCK_NEW_FLOPS) \
 	    CLOCK_REPORT=$(FLOW_BUILD)/reports/$(CLOCK_TAG).clock_$$corner.txt \
 	        $(OPENROAD_RUN) $(CLOCK_REPORT_RUN) > $(FLOW_BUILD)/logs/clock_$(CLOCK_TAG)_$$corner.log 2>&1 \
 	        || status=1; \
@@ -105,10 +106,11 @@ CLOCK_CASE := $(FLOW_BUILD)/tests/clock_tight_targets
 
 clock-report-fails: $(CLOCK_ODB) $(CLOCK_REPORT) $(CLOCK_REPORT_RUN) tests/cases/clock_tight_targets.tcl
 	@mkdir -p $(CLOCK_CASE)
-	if CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=slow FLOW_BUILD=$(FLOW_BUILD) \
+	if CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=slow FLOW_BUILD=$(FLOW_BUILD) CLOCK_NEW_FLOPS=$(CLOCK_NEW_FLOPS) \
 	    CLOCK_TARGETS=tests/cases/clock_tight_targets.tcl CLOCK_REPORT=$(CLOCK_CASE)/report.txt \
 	    $(OPENROAD_RUN) $(CLOCK_REPORT_RUN) > $(CLOCK_CASE)/check.log 2>&1; then \
 	    echo "clock_report passed targets that no tree meets"; exit 1; fi
 	grep "CHECK MISS: clk_f mean insertion" $(CLOCK_CASE)/report.txt
 	grep "CHECK MISS: clk_f/clk_h crossing skew" $(CLOCK_CASE)/report.txt
+	$(if $(CLOCK_NEW_FLOPS),grep "CHECK MISS: new flop" $(CLOCK_CASE)/report.txt)
 	grep "CLOCK REPORT FAIL" $(CLOCK_CASE)/report.txt

@@ -262,3 +262,31 @@ run that decided something is kept beside this table.
      - 60,982
      - 58.6%
      - eco1.rst, signoff-release-r4.txt
+   * - eco2-r1
+     - 716c07f (release 1.2 ECO), from release 1.1 (eco1-r6)
+     - functional ECO round 1 (420 cells in all with round 2) and hold
+       round 2, routed clean; whole sign-off of ``signoff/dpd_eco2.toml``:
+       SIGNOFF FAIL on the slew at the new flops' scan enable pins (0.330
+       ns, limit 0.32 ns) only
+     - +100.14 (sign-off)
+     - 0
+     - +12.01 (both modes, FF)
+     - 0
+     - 0
+     - 61,369
+     - not counted
+     - eco2.rst, signoff-eco2-r1.txt
+   * - eco2-r2
+     - 716c07f (release 1.2 ECO), from release 1.1 (eco1-r6)
+     - the new flops' scan enable from the enable tree's leaf; round 1
+       and hold round 2 (21 buffers) routed clean; whole sign-off with
+       ``--record``: SIGNOFF PASS, then ``--release``: SIGNOFF PASS with
+       nothing pending; the twelve own-check targets of 1.2 pass
+     - +100.35 (sign-off)
+     - 0
+     - +12.01 (both modes, FF)
+     - 0
+     - 0
+     - 61,369
+     - not counted
+     - eco2.rst, signoff-eco2-r2.txt, signoff-eco2-release.txt

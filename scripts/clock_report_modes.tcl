@@ -16,7 +16,9 @@
 # input (SI) or starts at a lockup latch.
 #
 # Environment as for scripts/clock_report.tcl: CLOCK_ODB, CLOCK_CORNER,
-# CLOCK_REPORT, CLOCK_SPEF, CLOCK_TARGETS.
+# CLOCK_REPORT, CLOCK_SPEF, CLOCK_TARGETS; CLOCK_NEW_FLOPS names a file that
+# lists an ECO's new flops, whose insertion and crossing pairs the report
+# then gives one by one.
 
 set clock_report_procs_only 1
 source scripts/clock_report.tcl
@@ -60,6 +62,7 @@ namespace eval clock_report {
                     foreach item $items {
                         lassign $item launch capture
                         set skew [expr {abs([sink_latency $sinks $launch] - [sink_latency $sinks $capture])}]
+                        lappend ::clock_report::every_pair [list $kind $launch $capture $skew]
                         lassign [dict get $best $kind] count worst
                         incr count
                         if {$skew > $worst} {
@@ -77,6 +80,9 @@ namespace eval clock_report {
         return $result
     }
 
+    # Every pair found, as {kind launch capture skew}, for the listed flops
+    variable every_pair {}
+
     # The procedures' judge reports the pairs that crossing_skews returns:
     # here, the functional ones
     variable crossing_kinds {}
@@ -84,6 +90,68 @@ namespace eval clock_report {
         variable crossing_kinds
         set crossing_kinds [crossing_skews_by_kind $sinks]
         return [dict get $crossing_kinds functional]
+    }
+
+    # Listed flops (an ECO's new flops), each on a line of its own: its
+    # clock, its insertion, the farthest other sink of its domain (registers
+    # and macros) and its crossing pairs with the other synchronous domains,
+    # each judged against the skew limit. A listed name that is no clock
+    # sink is a miss. An aclk flop has no such pairs: its crossings to
+    # clk_f are asynchronous, judged by sign-off's crossings check.
+    proc judge_listed {sinks names} {
+        variable every_pair
+        variable skew_limit
+        set lines {}
+        set misses 0
+        foreach name $names {
+            set clock [sink_clock $sinks $name]
+            if {$clock eq ""} {
+                lappend lines "CHECK MISS: new flop $name is no clock sink"
+                incr misses
+                continue
+            }
+            set latency [sink_latency $sinks $name]
+            set farthest 0.0
+            set count 0
+            set total 0.0
+            foreach kind {registers macros} {
+                if {![dict exists $sinks $kind]} continue
+                dict for {instance item} [dict get $sinks $kind] {
+                    if {[lindex $item 1] ne $clock} continue
+                    incr count
+                    set total [expr {$total + [lindex $item 2]}]
+                    if {$instance eq $name} continue
+                    set farthest [expr {max($farthest, abs([lindex $item 2] - $latency))}]
+                }
+            }
+            set mean [expr {$total / $count}]
+            set pairs 0
+            set worst -1.0
+            set partner ""
+            foreach item $every_pair {
+                lassign $item kind launch capture skew
+                if {$launch ne $name && $capture ne $name} continue
+                incr pairs
+                if {$skew > $worst} {
+                    set worst $skew
+                    set partner [expr {$launch eq $name ? $capture : $launch}]
+                }
+            }
+            set pair_text [expr {$pairs ? [format "%d crossing pairs, worst skew %.1f ps (%s)" $pairs $worst $partner] \
+                                        : "no crossing pair with clk_f, clk_h or clk_q"}]
+            lappend lines [format "new flop %s  %s  insertion %6.1f ps  domain mean %6.1f  farthest sink %5.1f ps  %s" \
+                $name $clock $latency $mean $farthest $pair_text]
+            if {$farthest > $skew_limit} {
+                lappend lines [format "CHECK MISS: new flop %s lies %.1f ps from a sink of %s, over %d ps" \
+                    $name $farthest $clock $skew_limit]
+                incr misses
+            }
+            if {$pairs && $worst > $skew_limit} {
+                lappend lines [format "CHECK MISS: new flop %s crossing skew %.1f ps over %d ps" $name $worst $skew_limit]
+                incr misses
+            }
+        }
+        return [list $lines $misses]
     }
 
     # Shift-only pairs, each domain pair on a line of its own, against the
@@ -159,6 +227,19 @@ lassign [clock_report::judge $sinks $corner] lines misses
 lassign [clock_report::judge_shift_pairs] shift_lines shift_misses
 lappend lines {*}$shift_lines
 incr misses $shift_misses
+
+# Flops that an ECO added, one name a line (CLOCK_NEW_FLOPS); a list that
+# cannot be read, or an empty one, fails
+if {[info exists ::env(CLOCK_NEW_FLOPS)] && $::env(CLOCK_NEW_FLOPS) ne ""} {
+    if {![file readable $::env(CLOCK_NEW_FLOPS)]} { flow_fail "no list of new flops $::env(CLOCK_NEW_FLOPS)" }
+    set channel [open $::env(CLOCK_NEW_FLOPS)]
+    set names [lsearch -all -inline -not -regexp [split [string trim [read $channel]] "\n"] {^\s*(#|$)}]
+    close $channel
+    if {![llength $names]} { flow_fail "the list of new flops $::env(CLOCK_NEW_FLOPS) is empty" }
+    lassign [clock_report::judge_listed $sinks $names] listed_lines listed_misses
+    lappend lines {*}$listed_lines
+    incr misses $listed_misses
+}
 
 set header "CLOCK REPORT $odb_file, $corner corner, $parasitics; crossing pairs are functional, shift-only pairs (scan input or lockup latch) apart"
 set footer [expr {$misses ? "CLOCK REPORT FAIL: $misses misses at the $corner corner" \
