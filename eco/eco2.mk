@@ -56,8 +56,13 @@ eco2-function: $(ECO2_DESIGN)
 # ============================================================================
 
 # Release 1.0's synthesis script and settings, on the patched copy
+# The make that it calls has FLOW_BUILD set to the copy's synthesis folder,
+# where this rule would stand for the flow's own rule of the same file and
+# call itself without end: there it is left out.
+ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(ECO2_BUILD)/synth))
 $(ECO2_BUILD)/synth/synth.v: $(ECO2_DESIGN) $(wildcard $(ECO2_SRC)/rtl/*.sv) $(FLOW_CONFIG) constraints/func.sdc
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO2_BUILD)/synth DESIGN_JSON=$(ECO2_DESIGN)
+endif
 
 .PHONY: eco2-synth
 eco2-synth: $(ECO2_BUILD)/synth/synth.v

@@ -83,7 +83,104 @@ IR drop                    1.01%                1.01%
 
 Round 1 of eco2-r2 routed clean (0 violations) and round 2 added 21
 buffers, eight of them at the request synchronizer's first stage, whose
-shift hold was -62.5 ps after round 1. The new flops sit on leaves within
-3 ps of their domain means at SS (``build/eco2/round1/reports/clock_leaves.tsv``).
-Not yet run: the own checks of release 1.2 (started, not ended), the clock
-report against release 1.1's, and one ``make release`` in a fresh clone.
+shift hold was -62.5 ps after round 1. The new flops were put on leaves whose registers' mean insertion at SS
+lay within 3 ps of their domain means (``build/eco2/round1/reports/clock_leaves.tsv``);
+section 4 gives the insertion they got.
+
+Every slack item of sign-off, release 1.1 against release 1.2 (eco2-r2),
+from ``make eco2-record`` (``runs/eco2-slack.rst``): in func the items
+moved by -0.25 to +0.70 ps; in shift the output setup to ``scan_out`` lost
+9.6 to 15.6 ps of its 7.4 ns, since the chain that ends there now holds a
+new flop. The hold gain of +0.70 ps at FF is round 2's buffers.
+
+3 Own checks of release 1.2
+===========================
+
+``make eco2-own-checks`` on the eco2-r2 database: all twelve targets pass,
+and each check fails on its bad input.
+
+=====================  ==========================================================
+Check                  Result on release 1.2
+=====================  ==========================================================
+Floorplan              pass; 8 chains hold all 6,237 scan flops, a lockup latch
+                       at each change of tree, longest chain 0.30% over the mean
+                       (779.6); the misplaced case fails with 48 misses
+Clock report           pass at SS and FF (section 4); the tight-target case fails
+                       with 21 misses, the new flops among them
+SLVT share             4.2% of 61,369 cells (limit 28%); the swapped case fails
+Scan flush             pass against release 1.2's stitch order (the new flops
+                       stitched in), 52 s; the swapped-order case fails
+Hand-off SDC check     every port group within 0.13 ps of sign-off (limit
+                       0.5 ps) in func and shift at both corners; the shifted
+                       budget case fails by 30.7 ps
+Liberty check          every judged port within 4.79 ps of flat timing (limit
+                       5 ps, ``s_axi_araddr[9]`` setup at SS; 4.87 ps in 1.1);
+                       the shifted-arc case fails by 28.8 ps
+=====================  ==========================================================
+
+4 Clock report against release 1.1
+==================================
+
+The clock report (``scripts/clock_report_modes.tcl``, ``runs/eco2-clock-slow.txt``,
+``runs/eco2-clock-fast.txt``, release 1.1: ``runs/eco1-clock-slow.txt``) now
+gives each new flop on a line of its own. At SS:
+
+================================  =================  =================
+Figure (SS)                       Release 1.1        Release 1.2
+================================  =================  =================
+clk_f mean / spread               362.3 / 65.0 ps    362.9 / 65.1 ps
+clk_h mean / spread               430.4 / 46.5 ps    431.4 / 47.3 ps
+clk_q mean / spread               422.9 / 36.5 ps    423.7 / 36.4 ps
+aclk mean / spread                441.3 / 7.9 ps     441.8 / 17.2 ps
+Crossing skew f/h, f/q, h/q       70.5 / 30.7 / 35.8 70.8 / 31.1 / 35.9
+RAM clock pins, spread with regs  51.3 ps            51.4 ps
+================================  =================  =================
+
+=====================================================  =======  =========  ============
+New flop                                               Clock    Insertion  Farthest sink
+=====================================================  =======  =========  ============
+``u_output_stage.saturation``                          clk_f    364.0 ps   50.7 ps
+``u_output_stage.saturation_pending``                  clk_f    369.3 ps   45.4 ps
+``u_output_stage.saturation_request``                  clk_f    369.0 ps   45.6 ps
+``u_output_stage.u_sync_saturation_ack.stage1`` / q    clk_f    370.0 / 369.7 ps  44.7 / 45.0 ps
+``u_axi_regs.u_sync_saturation.stage1`` / q            aclk     454.0 / 454.5 ps  16.6 / 17.1 ps
+``u_axi_regs.saturation_ack``                          aclk     454.6 ps   17.2 ps
+``u_axi_regs.saturated``                               aclk     443.7 ps   11.0 ps
+=====================================================  =======  =========  ============
+
+All stay within 80 ps of every sink of their domain. None has a crossing
+pair with another of ``clk_f``, ``clk_h`` and ``clk_q``: the mark is made
+from the output add, on ``clk_f`` alone, and the flag goes to ``aclk``, an
+asynchronous crossing that sign-off's crossings check judges. So no new
+``clk_f``/``clk_h`` pair exists to start 68 ps apart. Three ``aclk`` flops
+joined a leaf that had two sinks, and the added load made them 10 ps later
+than that leaf's mean before the ECO (444.5 ps): the leaf choice reads the
+insertion before the new load, which raised the ``aclk`` spread from 7.9 to
+17.2 ps. The domain means moved by 0.3 to 1.0 ps, with the new leaf loads
+and the rerouted neighbours of the trees; this was not traced further.
+
+5 Worst paths of the changed logic
+==================================
+
+``runs/eco2-new-paths.txt`` (``scripts/eco_new_paths.py``, from sign-off's
+endpoint slacks of eco2-r2 and of release 1.1) lists, for each mode, corner
+and side, the endpoints of paths that end at a changed or new register or
+start at a new one (29 in func setup). The worst:
+
+- Setup, func, SS: +591.1 ps, ``u_clock_reset.u_rst_f.u_stage2`` to
+  ``u_output_stage.saturation`` (the synchronous reset); the request into
+  ``aclk``'s first synchronizer stage +602.1 ps.
+- Hold, FF: +15.9 ps, scan input of ``u_output_stage.saturation_pending``
+  (func and shift), then +20.6 ps at ``u_axi_regs.saturated``'s scan input.
+- The copied cone of ``ii_low[23]`` of engine 0: setup in func at SS
+  +905.7 ps (+646.9 ps before, on the old cone), hold at FF +149.3 ps
+  (+133.0 ps before).
+
+The output registers' setup to ``dout[30]`` stays +100.35 ps (+100.43 ps
+in release 1.1), above the goal of +90 ps.
+
+6 Rebuild
+=========
+
+Not yet recorded here: one ``make release`` from an empty build folder in a
+fresh clone.
