@@ -425,6 +425,18 @@ Liberty                largest arc change 21.33 ps slow and 10.65 ps fast, the
                        constraints at most 7.85 ps (``aresetn``)
 Netlist, SPEF          420 more cells (``eco2_cell_*``, nine new flops,
                        ``eco2_hold*``), 33 fewer
+Hand-off SDC           the same files as release 1.1 (func one file, shift
+                       one a corner). The west input budgets are written
+                       against another register's clock pin
+                       (``u_mix_up.middle[1][64]``, 9.6 ps later than release
+                       1.1's reference at SS), so the ``-max`` figure rises
+                       from 315.19 to 324.83 ps and ``-min`` from 36.1 to
+                       43.72 ps; at the port they are the same budgets. The
+                       shift files change their reference register only.
+                       The hand-off SDC check finds every port group within
+                       0.13 ps of sign-off (limit 0.5 ps)
+Liberty check          every judged port within 4.79 ps of flat timing
+                       (limit 5 ps; 4.87 ps in release 1.1)
 Power                  48.74 mW at the workload, 0.06 mW more
 =====================  =========================================================
 

@@ -62,6 +62,15 @@ Static IR drop                  1.01% (1.01%)
 LEF                             byte for byte release 1.1's
 Liberty arcs                    largest change 21.3 ps slow, 10.7 ps fast
                                 (``s_axi_rvalid`` clock-to-output)
+Clock trees                     new flops within 50.7 ps (clk_f) and 17.2 ps
+                                (aclk) of every sink of their domain at SS;
+                                crossing skew 70.8 / 31.1 / 35.9 ps
+                                (70.5 / 30.7 / 35.8 ps)
+Own checks                      all six pass, each fails on its bad input
+                                (twelve ``eco2-`` targets): floorplan, clock
+                                report, SLVT 4.2%, scan flush against 1.2's
+                                order, hand-off SDC within 0.13 ps, Liberty
+                                within 4.79 ps
 ==============================  ==============================================
 
 Throughput (1106.2 MSPS) and latency (82 ``clk_f`` cycles in every run) are
@@ -94,9 +103,12 @@ unchanged, from the 1.2 copy's bench.
 - Release 1.1's open items stand: the RAM-model estimates, the shift
   hand-off SDC for each corner, output hold timed flat, mutant 5, the flush
   without delays.
-- Not done: one ``make release`` from an empty folder in a fresh clone;
-  the own checks of release 1.2 were started but had not ended when this
-  was written.
+- The ECO chose each new flop's clock leaf by the insertion of the leaf's
+  registers before the ECO, without the load that the new flops add: three
+  ``aclk`` flops came out 10 ps later than their leaf's earlier mean, and
+  the ``aclk`` spread rose from 7.9 to 17.2 ps (limit 80 ps).
+- One ``make release`` from an empty folder in a fresh clone: see the
+  README for its state.
 
 6 Rebuilding
 ============
