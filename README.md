@@ -10,7 +10,7 @@ ASAP7 with seven RAM macros, synchronous full, half and quarter-rate clocks
 made by root clock gates, an AXI4-Lite register interface on `aclk` and eight
 scan chains.
 
-![Routed layout of release 1.1 (run eco1-r6), M2 to M7, drawn by scripts/layout_image.py](runs/layout.png)
+![Routed layout of release 1.2 (run eco2-r2), M2 to M7, drawn by scripts/layout_image.py](runs/layout.png)
 
 ## Release 1.2 (in progress)
 
@@ -264,15 +264,20 @@ and OpenROAD-flow-scripts (`$FLOW_HOME`, with its asap7 platform), Yosys with
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the vector and four-state checks, the formal proofs, the flow through detailed placement with its checks, and `signoff --early` on the placed database |
 | `make` or `make flow-route` | synthesis and every flow stage in `build/flow/` through the clock trees, shift-mode hold repair, routing, the hold ECO in func and in shift, fill and GDS, then the clock report at both corners |
-| `make signoff` | `make flow-route`, the hand-off views, the whole sign-off run and the own checks, each own check with its bad input |
+| `make signoff` | every release from a clean checkout (`scripts/run_releases.sh`): release 1.0's flow to GDS, the ECO of release 1.1 and the ECO of release 1.2, each with its views, its whole sign-off run and its own checks (each own check with its bad input); each release's sign-off run, views and own checks go beside the next ECO; `build/checks/times.tsv` gives each target's time |
 | `make release` | `make signoff` with sign-off's release bars (`signoff run --release`) |
+| `make signoff-1.0`, `make release-1.0` | release 1.0 alone: `make flow-route`, the views, the whole sign-off run and the own checks |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and a self-contained SDC for each mode in `build/flow/views/` |
 | `make own-checks` | the own checks alone on an existing build and its sign-off run (`SIGNOFF_OUT`) |
 | `make path-report unit-images power-breakdown pin-map handoff-report` | worst-path excerpts, the placement and congestion pictures, power by unit and clock domain, the pin map and the hand-off SDC check tables of a build, copied to `runs/` |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
-| `make eco-signoff` | release 1.1: `make flow-route`, release 1.0's sign-off run, the hold-margin ECO's two rounds in `build/eco1/`, its views, `signoff run signoff/dpd_eco1.toml` and the own checks on the ECO database |
+| `make eco-signoff` | release 1.1: `make flow-route`, sign-off's parasitics and slack of release 1.0, the hold-margin ECO's two rounds in `build/eco1/`, its views, `signoff run signoff/dpd_eco1.toml` and the own checks on the ECO database |
 | `make eco-release` | `make eco-signoff` with sign-off's release bars |
 | `make eco-views`, `make eco-own-checks` | the release 1.1 views in `build/eco1/views/`, and the own checks alone on the ECO database and its sign-off run |
+| `make eco2` | release 1.2 on a build of release 1.1: the patched copy in `build/eco2/src/`, its synthesis, sign-off's equivalence of release 1.1 against it, the netlist difference, the functional ECO round, sign-off's parasitics and slack of it, the hold round, fill and GDS |
+| `make eco2-signoff`, `make eco2-release` | `make eco2`, its views, `signoff run signoff/dpd_eco2.toml` (with the release bars) and the own checks on the release 1.2 database |
+| `make eco2-views`, `make eco2-own-checks`, `make eco2-record` | the release 1.2 views in `build/eco2/views/`; the own checks alone; the slack items against release 1.1 and the worst paths of the changed logic |
+| `make eco2-function`, `make eco2-coverage` | bench and mutants, and coverage, of the release 1.2 copy through `signoff/dpd_eco2.toml` (in `make ci`) |
 
 `build/` is a link to a folder outside the checkout, or a plain folder. A
 flow stage reads the database of the one before, so `make` restarts at the
@@ -285,7 +290,10 @@ it must fail. The `eco-` targets run the same checks on the release 1.1
 database (`eco-flow-check`, `eco-clock-report`, `eco-vt-check`,
 `eco-scan-flush`, `eco-handoff-sdc-check`, `eco-liberty-check`, each with its
 `-fails` or `-case` twin); the scan flush there traces the ECO netlist
-against release 1.0's stitch order.
+against release 1.0's stitch order. The `eco2-` targets do the same on the
+release 1.2 database, whose scan flush traces release 1.2's stitch order
+(the new flops stitched in) and whose clock report gives each new flop's
+insertion and crossing pairs on a line of its own.
 
 | Check | Target | Bad input |
 |---|---|---|
@@ -308,11 +316,11 @@ specification (ports, registers and the outcome of colliding requests), the
 plan review (faults found in the plan and in the signed-off block, and their
 tests), the integration notes (pins, clocks, chain alignment, constraints,
 scan, power, margins, figures that rest on the RAM models, hand-off views,
-changes for the top in release 1.1) and the closure document (the known
+changes for the top in releases 1.1 and 1.2) and the closure document (the known
 risks against the closure run, power by unit and domain), and the release
-notes of releases 1.0 and 1.1. `runs/` holds the table of flow runs with a
+notes of releases 1.0, 1.1 and 1.2. `runs/` holds the table of flow runs with a
 record of each run that decided something (the release 1.1 ECO runs in
-`runs/eco1.rst`), the worst-path excerpts, pictures, pin map and
+`runs/eco1.rst`, the release 1.2 ECO runs in `runs/eco2.rst`), the worst-path excerpts, pictures, pin map and
 power breakdown of the closure run, `runs/signoff.csv` the figures of the
 recorded sign-off run, and `signoff/pending` every open sign-off item with
 its figure.
