@@ -12,36 +12,74 @@ scan chains.
 
 ![Routed layout of release 1.2 (run eco2-r2), M2 to M7, drawn by scripts/layout_image.py](runs/layout.png)
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 adds `STATUS.SATURATED` (bit 8, RO/W1C) and reads `ID` as
-`0x44504402` (specification, section 8; interface specification, section
-6). It is a functional ECO on release 1.1's database in `build/eco2/`
-(`make eco2`): `eco/release_1_2.patch` is applied to a copy of the RTL,
-bench and model, the copy is synthesized with release 1.0's script,
-`eco/netlist_diff.py` finds the changed and new registers, and
-`eco/functional_eco.tcl` copies their cones into the layout, followed by a
-hold round. Figures from ECO run eco2-r2 at commit 716c07f
-(`runs/eco2.rst`):
+Release 1.2 is commit ae23be5, the commit of its release rebuild; later
+commits change only records and documents. It adds `STATUS.SATURATED`
+(bit 8, RO/W1C) and reads `ID` as `0x44504402` (specification, section 8;
+interface specification, section 6). It is a functional ECO on release
+1.1's database in `build/eco2/` (`make eco2`): `eco/release_1_2.patch` is
+applied to a copy of the RTL, bench and model, the copy is synthesized with
+release 1.0's script, `eco/netlist_diff.py` finds the changed and new
+registers, and `eco/functional_eco.tcl` copies their cones into the layout,
+followed by a hold round. `rtl/` and the bench stay release 1.0's, so that
+make still rebuilds releases 1.0 and 1.1. Figures from ECO run eco2-r2
+(ECO scripts of commit 716c07f) and its whole sign-off run
+(`runs/eco2.rst`) unless a line names another run:
 
-- `signoff run signoff/dpd_eco2.toml --record`: **SIGNOFF PASS**;
-  `--release` on the same database: **SIGNOFF PASS**, `signoff/pending`
-  empty (`runs/signoff-eco2-r2.txt`, `runs/signoff-eco2-release.txt`).
-- Hold +12.01 ps in both modes at FF, setup +100.35 ps at SS; 420 cells
-  added, 33 removed, none moved or resized; area 8,090.4 um2 (+0.48%),
-  power 48.74 mW (+0.12%), drop 1.01%; LEF unchanged.
-- Bench of the 1.2 copy: all twelve runs pass, visibility 6 aclk cycles
-  measured (bound 16), coverage 99.2% / 98.6%, mutants 29/30 and 20/20,
-  nine faults of the flag caught.
+- Sign-off: `signoff run signoff/dpd_eco2.toml --record`: **SIGNOFF PASS**,
+  which wrote the `dpd_eco2` rows of `runs/signoff.csv`; `--release` on the
+  same database: **SIGNOFF PASS**, `signoff/pending` empty
+  (`runs/signoff-eco2-r2.txt`, `runs/signoff-eco2-release.txt`).
+- Goals of the ECO: hold at least +10 ps in both modes (met, +12.01 ps at
+  FF); setup at least +90 ps (met, +100.35 ps at SS, at `dout[30]`); no
+  cell moved (met); cells added, area and power within the bounds that the
+  netlist difference needs (met: 420 cells added, 33 removed, none resized;
+  area 8,090.4 um2, +0.48%; power 48.74 mW, +0.12%); drop 1.01%; LEF
+  unchanged.
+- Frozen against release 1.1: ports, pins, pin order, outline, clock trees
+  and placement kept, with `except` only for the new flops on the trees and
+  the removed cells; logic is judged by sign-off's equivalence against the
+  1.2 synthesis and its RTL check against the 1.2 copy.
+- Bench of the 1.2 copy (`make eco2-function`, `make eco2-coverage`, in
+  `make ci`): all twelve runs pass with latency 82 and throughput 1106.2
+  MSPS, visibility 6 `aclk` cycles measured (bound 16), coverage 99.2% /
+  98.6%, mutants 29/30 and 20/20, the nine faults of the flag caught.
+- Own checks on the release 1.2 database: all six pass and each fails on
+  its bad input (twelve `eco2-` targets): floorplan (8 chains, 6,237 flops,
+  longest 0.30% over the mean), clock report (new flops within 50.7 ps of
+  every `clk_f` sink and 17.2 ps of every `aclk` sink at SS; crossing skew
+  70.8 / 31.1 / 35.9 ps), SLVT 4.2%, scan flush against release 1.2's stitch
+  order, hand-off SDC check (within 0.13 ps, limit 0.5 ps) and Liberty check
+  (4.79 ps, tolerance 5 ps).
+- Rebuild: `make release NUM_CORES=8 SIGNOFF_JOBS=8` rebuilds releases
+  1.0, 1.1 and 1.2, each with its views, its sign-off run under the release
+  bars and its own checks. One such run from an empty build folder in a
+  fresh clone of ae23be5 (run release-r5) is under way; its result is not
+  yet recorded, so this rebuild is open.
 
-Open for release 1.2: the own checks on its database (started, not
-finished), its clock report against release 1.1's, the integration and
-release notes' remaining figures, and one `make release` from an empty
-folder in a fresh clone. `make signoff` and `make release` now rebuild all
-three releases (`scripts/run_releases.sh`); they have not yet been run
-whole. One multiplier bit (`ii_low[23]` of engine 0) got a copied cone of
-243 cells because sign-off's equivalence check could not prove it against
-the release 1.1 layout.
+Closed in release 1.2: `STATUS.SATURATED` as the specification states it,
+with review rows E1 to E8 each naming its test or run; everything that
+release 1.1 closed, checked again on the ECO database by the whole sign-off
+run and the own checks.
+
+Open in release 1.2, besides release 1.1's list below:
+
+- The bench measures visibility only up to 6 `aclk` cycles; the 16-cycle
+  bound is derived, and zero-delay simulation never exercises the third
+  synchronizer edge.
+- The set-and-clear case relies on the slave taking a read and a clear on
+  the edge that raises its response, which is observed behaviour.
+- One multiplier bit (`ii_low[23]` of engine 0) got a copied cone of 243
+  cells because sign-off's equivalence check could not prove the 1.1 layout
+  equal to the 1.2 synthesis there; it is very likely equal.
+- The ECO chose each new flop's clock leaf by the insertion of the leaf's
+  registers before the ECO, without the new load: three `aclk` flops came
+  out 10 ps later than their leaf's earlier mean, and the `aclk` spread rose
+  from 7.9 to 17.2 ps (limit 80 ps).
+- The synthesized netlist of the copy carries the build folder's absolute
+  path in its `src` attributes, so two builds in different folders differ
+  in those attributes only.
 
 ## Release 1.1
 
@@ -207,10 +245,12 @@ Open, none of them a sign-off item:
 
 ## State
 
-Release 1.1 is the current release: the hold-margin ECO on release 1.0's
-database, built in `build/eco1/` by `make eco` and signed off with
-`signoff/dpd_eco1.toml` (`runs/eco1.rst`). The rest of this section and the
-targets table below describe release 1.0.
+Release 1.2 is the current release: the functional ECO that adds
+`STATUS.SATURATED`, on release 1.1's database, built in `build/eco2/` by
+`make eco2` and signed off with `signoff/dpd_eco2.toml` (`runs/eco2.rst`).
+Release 1.1 is the hold-margin ECO on release 1.0's database
+(`build/eco1/`, `signoff/dpd_eco1.toml`, `runs/eco1.rst`). The rest of this
+section and the targets table below describe release 1.0.
 
 flow-r10 is the closure run. It has a 2:1 die, eight scan chains of equal
 length with lockup latches, and a hold ECO in both modes (`runs/flow-r9.rst`).
