@@ -86,6 +86,11 @@ unchanged, from the 1.2 copy's bench.
   by the bench). Review rows E1 to E8 each name their test or run.
 - Everything that release 1.1 closed, checked again on the ECO database by
   the whole sign-off run and the own checks.
+- The rebuild: one ``make release NUM_CORES=8 SIGNOFF_JOBS=8`` from an empty
+  build folder in a fresh clone of the release commit (run release-r5,
+  2 h 55 min on 15 cores) rebuilt releases 1.0, 1.1 and 1.2 with SIGNOFF
+  PASS under the release bars for each and all 50 targets passing, with
+  sign-off figures equal to the recorded rows.
 
 5 Open and known weaknesses
 ===========================
@@ -107,8 +112,6 @@ unchanged, from the 1.2 copy's bench.
   registers before the ECO, without the load that the new flops add: three
   ``aclk`` flops came out 10 ps later than their leaf's earlier mean, and
   the ``aclk`` spread rose from 7.9 to 17.2 ps (limit 80 ps).
-- One ``make release`` from an empty folder in a fresh clone: see the
-  README for its state.
 
 6 Rebuilding
 ============

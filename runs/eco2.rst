@@ -2,9 +2,9 @@
 .. eco2.rst : release 1.2, the functional ECO on the release 1.1 database
 .. ----------------------------------------------------------------------------
 
-===========================================================
+===============================================================
 eco2-r1 and eco2-r2: STATUS.SATURATED on the release 1.1 layout
-===========================================================
+===============================================================
 
 1 Change and method
 ===================
@@ -125,28 +125,28 @@ The clock report (``scripts/clock_report_modes.tcl``, ``runs/eco2-clock-slow.txt
 ``runs/eco2-clock-fast.txt``, release 1.1: ``runs/eco1-clock-slow.txt``) now
 gives each new flop on a line of its own. At SS:
 
-================================  =================  =================
-Figure (SS)                       Release 1.1        Release 1.2
-================================  =================  =================
-clk_f mean / spread               362.3 / 65.0 ps    362.9 / 65.1 ps
-clk_h mean / spread               430.4 / 46.5 ps    431.4 / 47.3 ps
-clk_q mean / spread               422.9 / 36.5 ps    423.7 / 36.4 ps
-aclk mean / spread                441.3 / 7.9 ps     441.8 / 17.2 ps
-Crossing skew f/h, f/q, h/q       70.5 / 30.7 / 35.8 70.8 / 31.1 / 35.9
-RAM clock pins, spread with regs  51.3 ps            51.4 ps
-================================  =================  =================
+==================================  ===================  ===================
+Figure (SS)                         Release 1.1          Release 1.2
+==================================  ===================  ===================
+clk_f mean / spread                 362.3 / 65.0 ps      362.9 / 65.1 ps
+clk_h mean / spread                 430.4 / 46.5 ps      431.4 / 47.3 ps
+clk_q mean / spread                 422.9 / 36.5 ps      423.7 / 36.4 ps
+aclk mean / spread                  441.3 / 7.9 ps       441.8 / 17.2 ps
+Crossing skew f/h, f/q, h/q         70.5 / 30.7 / 35.8   70.8 / 31.1 / 35.9
+RAM clock pins, spread with regs    51.3 ps              51.4 ps
+==================================  ===================  ===================
 
-=====================================================  =======  =========  ============
-New flop                                               Clock    Insertion  Farthest sink
-=====================================================  =======  =========  ============
-``u_output_stage.saturation``                          clk_f    364.0 ps   50.7 ps
-``u_output_stage.saturation_pending``                  clk_f    369.3 ps   45.4 ps
-``u_output_stage.saturation_request``                  clk_f    369.0 ps   45.6 ps
-``u_output_stage.u_sync_saturation_ack.stage1`` / q    clk_f    370.0 / 369.7 ps  44.7 / 45.0 ps
-``u_axi_regs.u_sync_saturation.stage1`` / q            aclk     454.0 / 454.5 ps  16.6 / 17.1 ps
-``u_axi_regs.saturation_ack``                          aclk     454.6 ps   17.2 ps
-``u_axi_regs.saturated``                               aclk     443.7 ps   11.0 ps
-=====================================================  =======  =========  ============
+=====================================================  =======  =================  ===============
+New flop                                               Clock    Insertion          Farthest sink
+=====================================================  =======  =================  ===============
+``u_output_stage.saturation``                          clk_f    364.0 ps           50.7 ps
+``u_output_stage.saturation_pending``                  clk_f    369.3 ps           45.4 ps
+``u_output_stage.saturation_request``                  clk_f    369.0 ps           45.6 ps
+``u_output_stage.u_sync_saturation_ack.stage1`` / q    clk_f    370.0 / 369.7 ps   44.7 / 45.0 ps
+``u_axi_regs.u_sync_saturation.stage1`` / q            aclk     454.0 / 454.5 ps   16.6 / 17.1 ps
+``u_axi_regs.saturation_ack``                          aclk     454.6 ps           17.2 ps
+``u_axi_regs.saturated``                               aclk     443.7 ps           11.0 ps
+=====================================================  =======  =================  ===============
 
 All stay within 80 ps of every sink of their domain. None has a crossing
 pair with another of ``clk_f``, ``clk_h`` and ``clk_q``: the mark is made
@@ -182,5 +182,43 @@ in release 1.1), above the goal of +90 ps.
 6 Rebuild
 =========
 
-Not yet recorded here: one ``make release`` from an empty build folder in a
-fresh clone.
+Run release-r5: one ``make release NUM_CORES=8 SIGNOFF_JOBS=8`` from an
+empty build folder in a fresh clone of ae23be5, with the locked limits
+beside it, on a 15-core machine. It took 2 h 55 min (15:58 to 18:53 UTC)
+and passed 50 of 50 targets (``runs/release-r5-times.tsv``,
+``runs/signoff-release-r5.txt``):
+
+===========  ========  ================================================================
+Step         Time      Targets, side by side
+===========  ========  ================================================================
+route        82.4 min  ``flow-route`` (release 1.0 to GDS, 82.4 min) beside the 1.2
+                       synthesis (1.5 min)
+eco-1.1      36.2 min  the ECO of release 1.1 (36.2 min) beside release 1.0's whole
+                       sign-off run (19.1 min), its views (4.7 min) and its own checks
+eco-1.2      38.0 min  the ECO of release 1.2 (38.0 min) beside release 1.1's sign-off
+                       run (21.1 min), views (3.8 min) and own checks
+signoff-1.2  15.8 min  release 1.2's sign-off run (15.8 min) beside its views (4.0
+                       min) and its first eight own-check targets
+checks-1.2   2.3 min   release 1.2's hand-off SDC and Liberty checks
+===========  ========  ================================================================
+
+- Sign-off under the release bars: SIGNOFF PASS for release 1.0
+  (``signoff/dpd.toml``, 29 passed), 1.1 (``signoff/dpd_eco1.toml``, 30
+  passed) and 1.2 (``signoff/dpd_eco2.toml``, 31 passed), each with its lock
+  and record checks passed.
+- Each run's figures equal the recorded rows of ``runs/signoff.csv`` to the
+  row's six digits: 19 of 19 for release 1.0, 19 of 19 for 1.1, 20 of 20 for
+  1.2. The 1.2 figures line equals eco2-r2's release run.
+- ``make eco2-record`` on this build gives the slack items against 1.1 and
+  the worst new paths line for line as ``runs/eco2-slack.rst`` and
+  ``runs/eco2-new-paths.txt``; the clock reports of 1.1 and 1.2 at SS and FF
+  equal ``runs/eco1-clock-slow.txt``, ``runs/eco2-clock-slow.txt`` and
+  ``runs/eco2-clock-fast.txt`` below their headers.
+- All own checks of the three releases pass and each fails on its bad
+  input (16 targets of 1.0, 12 of 1.1, 12 of 1.2); the 1.2 hand-off SDC
+  and Liberty checks give the figures of section 3.
+
+The whole run took less than the 4 h 58 min that one serial
+``make eco-release`` of 1.1 alone took earlier on a machine of the same size; the ECO of each
+release waits only for the sign-off's parasitics and slack of the release
+before it, not for its whole run.

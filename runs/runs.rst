@@ -290,3 +290,18 @@ run that decided something is kept beside this table.
      - 61,369
      - not counted
      - eco2.rst, signoff-eco2-r2.txt, signoff-eco2-release.txt
+   * - release-r5
+     - ae23be5 (release 1.2), a fresh clone, empty build folder
+     - one ``make release NUM_CORES=8 SIGNOFF_JOBS=8``, 2 h 55 min: releases
+       1.0, 1.1 and 1.2 with views, sign-off under the release bars (SIGNOFF
+       PASS each, lock and record passed) and own checks, 50 of 50 targets
+       pass; sign-off figures equal the recorded rows, slack items, new
+       paths and clock reports equal eco2-r2's
+     - +100.35 (sign-off, 1.2)
+     - 0
+     - +12.01 (both modes, FF)
+     - 0
+     - 0
+     - 61,369
+     - not counted
+     - eco2.rst, signoff-release-r5.txt, release-r5-times.tsv

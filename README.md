@@ -54,9 +54,14 @@ make still rebuilds releases 1.0 and 1.1. Figures from ECO run eco2-r2
   (4.79 ps, tolerance 5 ps).
 - Rebuild: `make release NUM_CORES=8 SIGNOFF_JOBS=8` rebuilds releases
   1.0, 1.1 and 1.2, each with its views, its sign-off run under the release
-  bars and its own checks. One such run from an empty build folder in a
-  fresh clone of ae23be5 (run release-r5) is under way; its result is not
-  yet recorded, so this rebuild is open.
+  bars and its own checks, side by side where they are independent. Run
+  release-r5, one such run from an empty build folder in a fresh clone of
+  ae23be5, took 2 h 55 min on 15 cores and passed 50 of 50 targets: SIGNOFF
+  PASS for each release with lock and record passed, every own check passed
+  and failed on its bad input, and the sign-off figures of all three
+  releases equal their recorded rows; the slack items, worst new paths and
+  clock reports of 1.2 equal eco2-r2's line for line (`runs/eco2.rst`,
+  section 6; `runs/signoff-release-r5.txt`, `runs/release-r5-times.tsv`).
 
 Closed in release 1.2: `STATUS.SATURATED` as the specification states it,
 with review rows E1 to E8 each naming its test or run; everything that
@@ -162,10 +167,12 @@ closes):
 - Buffering every RAM input under +18 ps in one round crowded the flops
   beside the capture-out RAM and did not route (DRT-1231); the ECO takes a
   second round instead (`runs/eco1.rst`).
-- The release rebuild of release 1.1 ran in one clone in three steps
-  (release 1.0 at 4f27e28, the ECO at b948c7b, `make eco-release` at
-  a639a57), not as one `make eco-release` from an empty folder; each step's
-  results equal this build's bit for bit.
+- The release rebuild of release 1.1 (release-r4) ran in one clone in
+  three steps (release 1.0 at 4f27e28, the ECO at b948c7b, `make
+  eco-release` at a639a57); each step's results equal this build's bit for
+  bit. Closed since by run release-r5 of release 1.2, which rebuilt release
+  1.1 within one `make release` from an empty folder, with the same
+  sign-off figures.
 - Running a flow target on the ECO folder prints make's warnings about
   overridden recipes for the final files; the ECO's own rules are the ones
   used.
