@@ -350,7 +350,7 @@ insertion and crossing pairs on a line of its own.
 | Core and die 2:1, starting utilization, macro and pin places, chains balanced with a lockup latch at each change of tree (`scripts/check_floorplan.tcl`) | `flow-check` | a turned RAM, a pin on the wrong edge and a die grown 3.24 um (`flow-check-case`) |
 | No control output unknown after reset, in four-state simulation | `xprop` | the same run without a reset (`xprop-fault`) |
 | Mutants 4 and 5 equal to the RTL, by yosys and SymbiYosys (`tests/formal/`) | `formal` | bit 3 instead of bit 1, and a reset of one clk_q edge (`formal-fails`) |
-| Hand-off SDCs read without helpers give sign-off's worst port slacks within 0.5 ps, both modes and corners (`scripts/check_handoff_sdc.tcl`) | `handoff-sdc-check` | a din budget moved by 20 ps (`handoff-sdc-check-fails`) |
+| Hand-off SDCs, read with no project procedures, give sign-off's worst port slacks within 0.5 ps, both modes and corners (`scripts/check_handoff_sdc.tcl`) | `handoff-sdc-check` | a din budget moved by 20 ps (`handoff-sdc-check-fails`) |
 | Each Liberty model in a wrapper gives the flat port slacks within 5 ps, output hold aside (`scripts/check_liberty_model.tcl`) | `liberty-check` | a din setup arc moved by 30 ps (`liberty-check-fails`) |
 | Latency unchanged across reset-to-sync timings on the final netlist | bench run `bypass` on the netlists, in sign-off's gatesim | the older route-t1 netlist, which it failed |
 
