@@ -104,7 +104,7 @@ unchanged, from the 1.2 copy's bench.
 - Synthesis of the copy restructured logic that the change does not touch;
   one multiplier bit (``ii_low[23]`` of engine 0) that sign-off's
   equivalence check could not prove against the release 1.1 layout got its
-  new cone (243 cells) although it is very likely equal.
+  new cone (243 cells); the check left it undecided, not disproved.
 - Release 1.1's open items stand: the RAM-model estimates, the shift
   hand-off SDC for each corner, output hold timed flat, mutant 5, the flush
   without delays.

@@ -77,7 +77,7 @@ Open in release 1.2, besides release 1.1's list below:
   the edge that raises its response, which is observed behaviour.
 - One multiplier bit (`ii_low[23]` of engine 0) got a copied cone of 243
   cells because sign-off's equivalence check could not prove the 1.1 layout
-  equal to the 1.2 synthesis there; it is very likely equal.
+  equal to the 1.2 synthesis there (its equivalence is undecided, not disproved).
 - The ECO chose each new flop's clock leaf by the insertion of the leaf's
   registers before the ECO, without the new load: three `aclk` flops came
   out 10 ps later than their leaf's earlier mean, and the `aclk` spread rose
