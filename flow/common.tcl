@@ -5,7 +5,10 @@
 set flow_home    [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform_dir $flow_home/platforms/asap7
 set build        [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
-set func_sdc     constraints/func.sdc
+# A speed grade names its own constraints by a suffix (_1228: func_1228.sdc)
+set sdc_suffix   [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+set func_sdc     constraints/func$sdc_suffix.sdc
+set shift_sdc    constraints/shift$sdc_suffix.sdc
 
 # Row keep-out around every macro, kept again by tap insertion
 set macro_halo   1.08
@@ -128,13 +131,13 @@ proc free_scan_enable {} {
 # flow reads the shift SDC with scan_mode free. clk_f and aclk are still
 # held low, and the root multiplexers pass scan_clk alone.
 proc read_shift_constraints {} {
-    global build
-    set source [open constraints/shift.sdc]
+    global build shift_sdc
+    set source [open $shift_sdc]
     set text [read $source]
     close $source
     set held {set_case_analysis 1 [get_ports scan_mode]}
     if {[llength [regexp -all -inline -line "^[string map {[ \\[ ] \\]} $held]\$" $text]] != 1} {
-        flow_fail "constraints/shift.sdc must hold scan_mode at 1 in exactly one line"
+        flow_fail "$shift_sdc must hold scan_mode at 1 in exactly one line"
     }
     set free_sdc $build/shift_scan_mode_free.sdc
     set sink [open $free_sdc w]

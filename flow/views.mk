@@ -14,12 +14,16 @@ ICG_LIBRARIES  := scripts/open_icg_libraries.tcl
 # (dpd_MODE_slow.sdc, dpd_MODE_fast.sdc) in place of one for both, where no
 # pin of the layout matches sign-off's reference registers at both corners
 HANDOFF_PER_CORNER ?=
+# A speed grade's constraints carry a suffix (constraints/func_1228.sdc), which
+# the scripts take from the environment
+SDC_SUFFIX ?=
+export SDC_SUFFIX
 HANDOFF_SDCS   := $(foreach mode,func shift,$(if $(filter $(mode),$(HANDOFF_PER_CORNER)),\
                       dpd_$(mode)_slow.sdc dpd_$(mode)_fast.sdc,dpd_$(mode).sdc))
 VIEWS_FILES    := dpd.gds dpd.lef dpd_slow.lib dpd_fast.lib dpd_slow.spef dpd_fast.spef dpd.v \
                   $(HANDOFF_SDCS)
 VIEWS          := $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
-VIEWS_INPUTS   := $(FLOW_BUILD)/final.odb $(VIEWS_SCRIPT) $(FLOW_COMMON)
+VIEWS_INPUTS   := $(FLOW_BUILD)/final.odb $(VIEWS_SCRIPT) $(FLOW_COMMON) constraints/func$(SDC_SUFFIX).sdc
 
 .PHONY: views views-list $(VIEWS_FILES) vt-check vt-check-fails
 
@@ -62,7 +66,7 @@ SURVEY_SCRIPT := scripts/survey_handoff_reference.tcl
 SURVEY_DIR    := $(VIEWS_DIR)/work
 
 define survey_rule
-$(SURVEY_DIR)/handoff_$(1)_$(2).tsv: constraints/$(1).sdc $(VIEWS_DIR)/dpd.v $(VIEWS_DIR)/dpd_$(2).spef \
+$(SURVEY_DIR)/handoff_$(1)_$(2).tsv: constraints/$(1)$(SDC_SUFFIX).sdc $(VIEWS_DIR)/dpd.v $(VIEWS_DIR)/dpd_$(2).spef \
         $(SURVEY_SCRIPT) $(ICG_LIBRARIES) $(FLOW_COMMON)
 	@mkdir -p $(VIEWS_DIR)/logs $(SURVEY_DIR)
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_SURVEY=$$@ \
@@ -72,7 +76,7 @@ $(SURVEY_DIR)/handoff_$(1)_$(2).tsv: constraints/$(1).sdc $(VIEWS_DIR)/dpd.v $(V
 endef
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call survey_rule,$(mode),$(corner)))))
 
-$(VIEWS_DIR)/dpd_%.sdc: constraints/%.sdc $(SURVEY_DIR)/handoff_%_slow.tsv $(SURVEY_DIR)/handoff_%_fast.tsv \
+$(VIEWS_DIR)/dpd_%.sdc: constraints/%$(SDC_SUFFIX).sdc $(SURVEY_DIR)/handoff_%_slow.tsv $(SURVEY_DIR)/handoff_%_fast.tsv \
         $(HANDOFF_SCRIPT)
 	@mkdir -p $(VIEWS_DIR)/logs
 	VIEWS_DIR=$(VIEWS_DIR) HANDOFF_SURVEYS=$(SURVEY_DIR) HANDOFF_MODE=$* \
@@ -80,7 +84,7 @@ $(VIEWS_DIR)/dpd_%.sdc: constraints/%.sdc $(SURVEY_DIR)/handoff_%_slow.tsv $(SUR
 
 # A mode's SDC for one corner alone
 define handoff_corner_rule
-$(VIEWS_DIR)/dpd_%_$(1).sdc: constraints/%.sdc $(SURVEY_DIR)/handoff_%_slow.tsv $(SURVEY_DIR)/handoff_%_fast.tsv \
+$(VIEWS_DIR)/dpd_%_$(1).sdc: constraints/%$(SDC_SUFFIX).sdc $(SURVEY_DIR)/handoff_%_slow.tsv $(SURVEY_DIR)/handoff_%_fast.tsv \
         $(HANDOFF_SCRIPT)
 	@mkdir -p $(VIEWS_DIR)/logs
 	VIEWS_DIR=$(VIEWS_DIR) HANDOFF_SURVEYS=$(SURVEY_DIR) HANDOFF_MODE=$$* HANDOFF_CORNER=$(1) \

@@ -11,7 +11,8 @@ set spef_file [expr {[info exists ::env(PATH_SPEF)] ? $::env(PATH_SPEF) : "$buil
 set out_dir   [expr {[info exists ::env(PATH_OUT)] ? $::env(PATH_OUT) : "$build/reports"}]
 if {$mode ni {func shift}} { flow_fail "PATH_MODE must be func or shift, not '$mode'" }
 if {$corner ni {slow fast}} { flow_fail "PATH_CORNER must be slow or fast, not '$corner'" }
-foreach file [list $odb_file $spef_file constraints/$mode.sdc] {
+set mode_sdc  [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
+foreach file [list $odb_file $spef_file $mode_sdc] {
     if {![file readable $file]} { flow_fail "no file $file" }
 }
 file mkdir $out_dir
@@ -53,11 +54,11 @@ if {$mode eq "shift"} {
 # the SDC is timed wrongly until the parasitics are read once more.
 read_spef -corner $corner $spef_file
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+read_constraints $mode_sdc
 if {$mode eq "shift"} {
     rename ::set_case_analysis {}
     rename ::path_report_case_analysis ::set_case_analysis
-    if {$freed eq ""} { flow_fail "constraints/shift.sdc sets no case analysis on scan_mode" }
+    if {$freed eq ""} { flow_fail "$mode_sdc sets no case analysis on scan_mode" }
 }
 read_spef -corner $corner $spef_file
 sta::set_recovery_removal_checks_enabled 1
@@ -208,7 +209,7 @@ set excerpt_file $out_dir/paths_${mode}_${kit_corner}.txt
 set class_file   $out_dir/classes_${mode}_${kit_corner}.tsv
 set lines {}
 lappend lines "Timing paths of $odb_file, mode $mode, corner $kit_corner ($check), written by scripts/path_report.tcl (make path-report)"
-lappend lines "Parasitics $spef_file; constraints constraints/$mode.sdc; slack in ps"
+lappend lines "Parasitics $spef_file; constraints $mode_sdc; slack in ps"
 if {$freed ne ""} { lappend lines "Note: $freed" }
 lappend lines "Tags: recombination = interpolator phase recombination into the up-mix multiply and saturating add;"
 lappend lines "      h-to-f crossing = clk_h or clk_q launch into clk_f, without the divider's extra insertion;"

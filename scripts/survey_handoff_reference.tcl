@@ -2,23 +2,6 @@
 # survey_handoff_reference.tcl : clock arrivals for the hand-off port budgets
 # ----------------------------------------------------------------------------
 
-# Run by sta, one mode and one corner a session, on the hand-off netlist and
-# parasitics, as sign-off times them: with several corners in one session a
-# generated clock's latency mixes the corners. The source SDC is read with
-# the sign-off helper, so each budget variable resolves to the register that
-# sign-off picks at this corner. The session then lists the early and late
-# arrival of that clock at every flip-flop clock pin and at the pins of the
-# clock network above them, which the hand-off SDC writer needs to find one
-# reference for both corners.
-#
-# Output (tab-separated), HANDOFF_SURVEY:
-#   corner  CORNER
-#   budget  VARIABLE  CLOCK  PIN          the helper's pick at this corner
-#   arrival CLOCK  KIND  PIN  EARLY_PS  LATE_PS
-#                          KIND: register (a flip-flop's clock pin) or tree
-#                          (a pin of the clock network's cells above them)
-#   end
-
 source flow/common.tcl
 source scripts/open_icg_libraries.tcl
 
@@ -32,11 +15,13 @@ proc setting {name default} {
     expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
 
+# One mode and one corner a session, because with several corners in one
+# session a generated clock's latency mixes the corners
 set mode       [setting HANDOFF_MODE ""]
 set corner     [setting HANDOFF_CORNER ""]
 set views_dir  [setting VIEWS_DIR ""]
 set target     [setting HANDOFF_SURVEY ""]
-set source_sdc constraints/$mode.sdc
+set source_sdc constraints/$mode[setting SDC_SUFFIX ""].sdc
 if {$mode ni {func shift}} { survey_fail "HANDOFF_MODE must be func or shift, not '$mode'" }
 if {$corner ni {slow fast}} { survey_fail "HANDOFF_CORNER must be slow or fast, not '$corner'" }
 if {$target eq ""} { survey_fail "HANDOFF_SURVEY names no output file" }

@@ -17,7 +17,7 @@ proc setting {name default} {
 set mode       [setting HANDOFF_MODE ""]
 set views_dir  [setting VIEWS_DIR ""]
 set survey_dir [setting HANDOFF_SURVEYS $views_dir/work]
-set source_sdc constraints/$mode.sdc
+set source_sdc constraints/$mode[setting SDC_SUFFIX ""].sdc
 set target_sdc $views_dir/dpd_$mode.sdc
 
 # With HANDOFF_CORNER set, the file serves that corner alone

@@ -2,11 +2,13 @@
 # dpd.settings.toml : sign-off settings of the dpd block that every
 # configuration of it includes (release 1.0 in dpd.toml, the hold-margin
 # ECO of release 1.1 in dpd_eco1.toml, the functional ECO of release 1.2 in
-# dpd_eco2.toml)
+# dpd_eco2.toml, and the 1228.8 MHz grade of release 2.0 in dpd_1228.toml)
 # ----------------------------------------------------------------------------
 
 # The design description is not shared: releases 1.0 and 1.1 name design.json
 # (rtl/ and the bench), release 1.2 the description of its patched copy.
+# Neither are the modes: releases 1.0 to 1.2 take theirs from dpd.modes.toml,
+# the 1228.8 MHz grade (release 2.0) has constraints of its own.
 
 # Own models: the kit's RAM model ORs writes and its register file model has
 # other ports
@@ -17,18 +19,6 @@ model = ["models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ============================================================================
 # Port drivers and loads, and the tester's budget in shift

@@ -4,7 +4,7 @@
 
 # The specification's limits and goals, and the settings that every
 # configuration of the block shares
-include = ["signoff/dpd.limits.toml", "signoff/dpd.settings.toml"]
+include = ["signoff/dpd.limits.toml", "signoff/dpd.settings.toml", "signoff/dpd.modes.toml"]
 
 # The design description of release 1.0: rtl/ and the bench
 design = "design.json"

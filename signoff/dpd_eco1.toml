@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 # The same limits, modes and settings as release 1.0 (dpd.toml)
-include = ["signoff/dpd.limits.toml", "signoff/dpd.settings.toml"]
+include = ["signoff/dpd.limits.toml", "signoff/dpd.settings.toml", "signoff/dpd.modes.toml"]
 
 # The design description of release 1.0: the ECO changes no logic
 design = "design.json"

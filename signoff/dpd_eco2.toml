@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 # The same limits, modes and shared settings as releases 1.0 and 1.1
-include = ["signoff/dpd.limits.toml", "signoff/dpd.settings.toml"]
+include = ["signoff/dpd.limits.toml", "signoff/dpd.settings.toml", "signoff/dpd.modes.toml"]
 
 # The design description of the patched copy that make writes in the ECO's
 # build folder (eco/eco2.mk): its RTL, bench and model are release 1.0's
