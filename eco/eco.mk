@@ -1,11 +1,6 @@
 # ----------------------------------------------------------------------------
-# eco.mk : release 1.1, the hold-margin ECO on the release 1.0 database
+# eco.mk : release 1.1 hold-margin ECO on release 1.0
 # ----------------------------------------------------------------------------
-
-# The ECO starts from release 1.0's final database (FLOW_BUILD) and from
-# sign-off's run on it, and writes its own build folder. Release 1.0's flow
-# and its sign-off configuration are not touched, so that 'make signoff'
-# still rebuilds release 1.0.
 
 ECO_BUILD         ?= build/eco1
 ECO_CONFIG        := signoff/dpd_eco1.toml

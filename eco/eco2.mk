@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco2.mk : release 1.2, the functional ECO (STATUS.SATURATED) on the
-# release 1.1 database
+# eco2.mk : release 1.2 functional ECO on release 1.1
 # ----------------------------------------------------------------------------
 
 # rtl/, the bench and the model stay release 1.0's, so that make rebuilds the

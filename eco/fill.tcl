@@ -1,14 +1,6 @@
 # ----------------------------------------------------------------------------
-# fill.tcl : fill and the final views of the release 1.1 hold-margin ECO
+# fill.tcl : fill and final views after an ECO round
 # ----------------------------------------------------------------------------
-
-# Reads the routed ECO database that eco/hold_margin.tcl wrote, with its list
-# of new cells and of the start database's fillers. Every filler of release
-# 1.0 goes back under its own name wherever no new cell lies; the sites of a
-# filler that a new cell took are filled again, beside the new cell, with
-# fillers of the same threshold voltage under new names. The database, DEF
-# and netlist are then written, before any extraction, which would drop the
-# router's patches.
 
 source flow/common.tcl
 read_libraries
@@ -108,6 +100,8 @@ check_supplies 1
 # Views
 # ============================================================================
 
+# The views are written before any extraction, which would drop the router's
+# patches
 save_stage final
 write_def $build/final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final.v

@@ -2,27 +2,6 @@
 # functional_eco.tcl : release 1.2 logic change on the release 1.1 database
 # ----------------------------------------------------------------------------
 
-# Reads the netlist difference that eco/netlist_diff.py found between release
-# 1.0's synthesis and the 1.2 copy's, and makes it in release 1.1's final
-# database: the input cones of the changed registers and of the new ones are
-# copied from the 1.2 netlist, the changed registers' D pins move to them,
-# and the gates that then drive nothing are removed. Every release 1.1 cell
-# is locked while the new cells are legalized. New flops are scan flops on a
-# leaf of their own clock's tree and in the nearest chain of that tree. The
-# new and changed nets are routed incrementally, and the fill is put back.
-#
-# Inputs (environment):
-#   FLOW_BUILD    the round's build folder (build/eco2/round1)
-#   ECO_START     the release 1.1 final database
-#   ECO_SIGNOFF   sign-off's run folder on it (for its parasitics)
-#   ECO_DIFF      the netlist difference (JSON)
-#   ECO_CHAINS    folder of the start database's chain reports
-#   ECO_NAME      prefix of the new cells and nets
-# Outputs in FLOW_BUILD: final.odb, final.def, final.v, reports/functional_eco.txt,
-# functional_cells.tsv (new cells), functional_removed.tsv (removed cells),
-# clock_leaves.tsv (each new flop's leaf and insertion), and the chain
-# reports scan_chains.txt and scan_order.txt of the new stitch order.
-
 source flow/common.tcl
 set ::clock_tree_built 1
 set clock_report_procs_only 1

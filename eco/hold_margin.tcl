@@ -2,28 +2,6 @@
 # hold_margin.tcl : release 1.1 hold-margin ECO on the release 1.0 database
 # ----------------------------------------------------------------------------
 
-# Starts from the final database of release 1.0 and from sign-off's timing
-# of it: the worst path of every endpoint in each mode and corner, and the
-# parasitics that sign-off extracted. Every endpoint whose hold slack at the
-# fast corner is under the target in func or in shift gets hold buffers at
-# its own pin, so that no other load of the net, and no output port, sees
-# them. The release 1.0 cells are locked while the new ones are legalized,
-# so that only the new cells move, and the nets of the new cells are routed
-# again. The fillers are taken out here and put back by eco/fill.tcl.
-#
-# Inputs (environment):
-#   FLOW_BUILD       the ECO's build folder (build/eco1)
-#   ECO_START        the release 1.0 final database
-#   ECO_SIGNOFF      sign-off's run folder on that database
-#   ECO_HOLD_TARGET  hold slack to reach in this session, ps
-#   ECO_NAME         prefix of the new cells and nets of this round
-#   ECO_MACRO_GUARD, ECO_SIBLING_GUARD  see below (0 unless set)
-#   ECO_MAX_BUFFERS  hold buffers at one endpoint at most (3 unless set)
-# Outputs in FLOW_BUILD: routed.odb, reports/hold_margin.txt (the session's
-# figures), hold_margin_buffers.tsv (each endpoint, its buffers and the
-# estimate), hold_margin_cells.tsv (the new cells) and fillers_start.tsv
-# (the start database's fillers), which eco/fill.tcl reads.
-
 source flow/common.tcl
 set ::clock_tree_built 1
 
@@ -236,7 +214,7 @@ say [format "loads under %.1f ps beside them on the same nets: %d (%d RAM pins);
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Fill of release 1.0, put back where no new cell lies once routing is done
+# Fill of release 1.0, which eco/fill.tcl puts back where no new cell lies
 set fillers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
@@ -262,6 +240,8 @@ global_route -start_incremental
 set added {}
 set buffers_at {}
 set gains {}
+# The buffer sits at the endpoint's pin, so that no other load of the net and
+# no output port sees it
 proc buffer_pin {name} {
     set before [get_cells -quiet ${::cell_prefix}_buf*]
     set iterm [sta::sta_to_db_pin [get_pins $name]]

@@ -2,20 +2,7 @@
 # ----------------------------------------------------------------------------
 # netlist_diff.py : registers whose next state differs, and their cones
 # ----------------------------------------------------------------------------
-"""Compare two synthesized netlists of dpd register by register.
-
-Gate and net names of two synthesis runs do not match, but register names
-do. Both netlists are cut at every register, clock gate, macro and port; a
-miter XORs each pair of register inputs with the same name, and ABC's
-fraiging proves which pairs are equal. Each pair left open gets a SAT run of
-its own: satisfiable is a changed register. A pair that neither settles with
-the effort of sign-off's equivalence check is changed too, since sign-off
-could not prove the old logic against the new netlist; its cone is copied
-like any other.
-
-Writes a JSON file with the changed and the new registers and, for each, the
-cells of its input cone in the new netlist, for eco/functional_eco.tcl.
-"""
+"""Compare two synthesized netlists of dpd register by register."""
 
 import argparse
 import gzip

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : hold repair of one mode on the extracted routed block
+# eco.tcl : hold repair of one mode after routing
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl

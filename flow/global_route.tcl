@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# global_route.tcl : global routing on M2 to M7 and repair on its parasitics
+# global_route.tcl : global routing on M2 to M7 with repair
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl

@@ -2,10 +2,6 @@
 # reports.mk : path excerpts, unit and congestion pictures, power by unit
 # ----------------------------------------------------------------------------
 
-# Each target reads a finished build and the sign-off run made on it, and
-# writes into REPORTS_DIR, then copies what is kept into RUNS_DIR. The
-# databases are no prerequisites, so that a report never starts the flow;
-# the scripts fail when an input is missing.
 REPORTS_DIR     ?= $(FLOW_BUILD)/reports
 RUNS_DIR        ?= runs
 REPORTS_RUN     ?= $(notdir $(FLOW_BUILD))
@@ -14,6 +10,8 @@ SIGNOFF_OUT     ?= build/signoff/dpd
 SIGNOFF_CONFIG  ?= signoff/dpd.toml
 REPORTS_OPENROAD = openroad -no_init -no_splash -exit -threads $(REPORTS_THREADS)
 
+# The databases are no prerequisites, so that a report never starts the flow.
+# The scripts fail when an input is missing.
 .PHONY: path-report unit-map unit-images power-breakdown power-breakdown-fails pin-map
 
 # ============================================================================

@@ -51,6 +51,94 @@ starts from eco1-r1's database and sign-off's timing of it
 +12 ps there (9 RAM pins, 3 scan and 2 data inputs) and one RAM pin beside
 them on the same net (under +18 ps), 20 buffers, and reroutes 34 nets.
 
+1.1 Scripts of the ECO
+----------------------
+
+``make eco`` (``eco/eco.mk``) starts from release 1.0's final database and
+from a run of sign-off's parasitics and slack checks on it
+(``build/signoff/dpd_start``), and writes a build folder of its own
+(``build/eco1``, with round 1 in ``build/eco1/round1``). Release 1.0's flow
+and its sign-off configuration are not touched, so ``make signoff`` still
+rebuilds release 1.0. Each round runs ``eco/hold_margin.tcl`` and then
+``eco/fill.tcl``.
+
+``eco/hold_margin.tcl`` takes these steps:
+
+1. It reads sign-off's worst path of every endpoint
+   (``timing/MODE/CORNER/sta.tsv``), hold in func and shift at FF and setup
+   in func at SS. A file without its end record fails the run, because
+   sign-off did not finish.
+2. It loads the start database with sign-off's parasitics at the fast
+   corner alone, as sign-off times hold.
+3. It selects every endpoint under the target in func or in shift. RAM
+   inputs under the target plus the RAM guard are added, and so are the
+   other loads of a buffered net under the target plus the sibling guard.
+   An endpoint whose setup at SS would fall under 100 ps, at 25 ps a
+   buffer, is left alone and listed.
+4. It takes out the fillers and inserts a BUFx2 at each selected pin, then
+   further buffers, up to the limit, where the session's estimate stays
+   under the target.
+5. It locks every start cell while the new cells are legalized, and fails
+   if any start cell moves.
+6. It destroys the wires of the new cells' nets and routes them
+   incrementally. Router violations or unrouted nets fail the run.
+
+The script takes its settings from the environment, which the make rules
+set:
+
+=====================  ========================  ==================================================
+Variable               Default                   Contents
+=====================  ========================  ==================================================
+``FLOW_BUILD``         ``build/flow``            build folder of the round
+``ECO_START``          ``build/flow/final.odb``  start database
+``ECO_SIGNOFF``        ``build/signoff/dpd``     sign-off's run folder on the start database
+``ECO_HOLD_TARGET``    12.0                      hold slack to reach (ps)
+``ECO_NAME``           ``eco1_hold``             prefix of the new cells and nets
+``ECO_MACRO_GUARD``    0                         extra hold margin of a RAM input (ps)
+``ECO_SIBLING_GUARD``  0                         extra hold margin of another load on a buffered net (ps)
+``ECO_MAX_BUFFERS``    3                         hold buffers at one endpoint at most
+=====================  ========================  ==================================================
+
+Round 1 runs with the prefix ``eco1_hold`` and both guards at 0. Round 2
+runs with the prefix ``eco1_hold2`` and a sibling guard of 6 ps. The script
+writes these files into the round's build folder:
+
+===================================  ======================================================
+File                                 Contents
+===================================  ======================================================
+``routed.odb``                       routed database, without fillers
+``reports/hold_margin.txt``          the session's figures
+``reports/hold_margin_buffers.tsv``  each endpoint with its buffers, gain and estimate
+``reports/hold_margin_cells.tsv``    the new cells, for ``eco/fill.tcl``
+``reports/fillers_start.tsv``        the start database's fillers, for ``eco/fill.tcl``
+``reports/hold_margin.drc.rpt``      the router's violations
+===================================  ======================================================
+
+``eco/fill.tcl`` reads ``routed.odb`` and the two lists. Every filler of
+the start database goes back under its own name wherever no new cell lies.
+The sites of a filler that a new cell took are filled again, beside the new
+cell, with the widest fillers of the same threshold voltage that fit. Their
+names take the prefix in ``ECO_FILL_PREFIX`` (``ECO1_FILLER_`` unless set,
+``ECO1_FILLER2_`` in round 2). After the placement, macro and supply checks
+the script writes ``final.odb``, ``final.def`` and ``final.v`` (without
+filler, decap and tap cells). The views are written before any extraction,
+which would drop the router's patches.
+
+Two further scripts give figures of this record.
+``scripts/hold_path_excerpt.py SIGNOFF_OUT RUN OUT`` copies the worst hold
+path of each mode at one corner (``--corner``, FF unless given) out of a
+sign-off run's ``timing/MODE/CORNER/hold.rpt`` into one excerpt, which is
+``runs/paths_eco1_hold_FF.txt`` here. It fails when a report is missing or
+holds no path with a slack. ``scripts/compare_liberty.py OLD NEW`` compares
+two timing models that ``write_timing_model`` wrote for the block, one
+release against another. Each arc is keyed by pin, related pin, timing type
+and table, and every value of its tables is compared. The script prints the
+largest change of each timing type and the largest of all (``--label``
+heads each line). It fails when an arc or a table is in one model only, or
+when a file cannot be read, so that a missing arc is never read as no
+change. Its figures for release 1.1 against 1.0 are given in the
+integration notes, section 10.
+
 2 Runs
 ======
 
@@ -143,6 +231,45 @@ moves by more than 0.3 ps and no spread by more than 1.1 ps; the functional
 crossing skews move by 1.7 ps at most. The likely cause is the router taking
 clock wires near the new cells another way, which the frozen check does not
 judge; it was not traced wire by wire.
+
+4.1 Clock report script
+-----------------------
+
+The clock report is ``scripts/clock_report_modes.tcl``
+(``make clock-report`` and ``make eco-clock-report``, one corner a
+session). It uses the procedures of ``scripts/clock_report.tcl``, which
+measure insertion, spread and crossing skew. The clock tree stage steers
+the trees with those procedures, so they stay as release 1.0 built its
+trees. That file's own report counts every register pair with a timed path
+between two clock trees, and the scan chains add pairs that only shift
+uses. A lockup latch, clocked by the tree that launches into it, hands the
+chain on to the first flop of the next tree through its scan input. This
+report judges the functional pairs and the shift-only pairs separately
+against the 80 ps skew limit and prints them on lines of their own, so that
+the crossing figure of a functional path is never that of a scan hop. A
+pair is shift-only when its path ends at a scan input (SI) or starts at a
+lockup latch.
+
+Where ``CLOCK_NEW_FLOPS`` lists an ECO's new flops, each gets a line with
+its clock, its insertion, the mean of its domain, the farthest other sink
+of its domain and its crossing pairs. A listed name that is no clock sink,
+a flop more than 80 ps from a sink of its domain, or a crossing skew above
+80 ps is a miss. The report ends with ``CLOCK REPORT PASS`` or
+``CLOCK REPORT FAIL``, and the script exits with 1 on any miss. It takes
+these settings from the environment:
+
+===================  =========================  =========================================================
+Variable             Default                    Contents
+===================  =========================  =========================================================
+``CLOCK_ODB``        ``FLOW_BUILD/final.odb``   database to report
+``CLOCK_CORNER``     ``slow``                   ``slow`` or ``fast``
+``CLOCK_REPORT``     none                       file for a copy of the report
+``CLOCK_SPEF``       none                       parasitics to read, in place of an extraction of a routed
+                                                database or the placement estimate of a placed one
+``CLOCK_TARGETS``    none                       Tcl file with other targets, window and skew limit (a test
+                                                case)
+``CLOCK_NEW_FLOPS``  none                       file that lists an ECO's new flops, one name a line
+===================  =========================  =========================================================
 
 5 What failed or went unchecked
 ===============================

@@ -56,6 +56,100 @@ goes back. Round 2 is release 1.1's hold script on sign-off's timing of
 round 1 (``signoff run --only parasitics,slack``): every endpoint under
 +12 ps in func or shift gets BUFx2 at its pin.
 
+1.1 Scripts of the ECO
+----------------------
+
+``make eco2`` runs the scripts below in order, and its rules give every
+setting. ``eco/netlist_diff.py`` compares release 1.0's synthesized netlist
+(``--old``) with that of the 1.2 copy (``--new``). Gate and net names of
+two synthesis runs do not match, but register names do. Both netlists are
+therefore cut at every register, clock gate, macro and port, a miter XORs
+each pair of register inputs of one name, and ABC's fraiging proves which
+pairs are equal. Each pair left open gets a SAT run of its own, and a
+satisfiable pair is a changed register. A pair that the SAT run does not
+settle within the effort of sign-off's equivalence check (``--conflicts``,
+1,000 conflicts a node) is taken as changed too, since sign-off could not
+prove the old logic against the new netlist. So is every register that
+sign-off's equivalence run of the start layout leaves undecided
+(``--unproven``). The output (``--out``, ``build/eco2/diff/diff.json``)
+lists the changed and the new registers and, for each, the cells of its
+input cone in the new netlist. The miter and the tool logs go to
+``--work``.
+
+``eco/functional_eco.tcl`` (round 1) applies that difference to release
+1.1's final database. It takes these steps:
+
+1. It reads the database at the slow corner with sign-off's parasitics of
+   it, because the new flops must match the slow corner's insertion, and
+   takes out the fillers.
+2. It creates each new register as a scan flop (SDFHx1 or SDFLx1) of the
+   same threshold voltage, copies the cone cells from the 1.2 netlist,
+   moves the changed registers' D pins to the new cones and removes the
+   gates that then drive nothing.
+3. It puts each new flop on a leaf net of its own clock within 30 um, the
+   one whose registers' mean insertion lies nearest the domain mean.
+4. It stitches each new flop into the nearest chain of its clock, after a
+   flop that does not end the chain, with the scan enable of that flop's
+   leaf. A chain more than 1% over the mean length fails the run.
+5. It locks every release 1.1 cell while the new cells are legalized, and
+   fails if any of them moves.
+6. It destroys the wires of the nets whose pins changed and routes them
+   incrementally. Router violations or unrouted nets fail the run.
+7. It fills the sites of removed cells that no new cell took. The start
+   database's fillers are put back afterwards by ``eco/fill.tcl``, as in
+   release 1.1 (run record of release 1.1, section 1.1), which then writes
+   ``final.odb``, ``final.def`` and ``final.v``.
+
+The script takes these settings from the environment:
+
+===============  ================================  =================================================
+Variable         Default                           Contents
+===============  ================================  =================================================
+``FLOW_BUILD``   ``build/flow``                    build folder of the round (``build/eco2/round1``)
+``ECO_START``    ``build/eco1/final.odb``          release 1.1's final database
+``ECO_SIGNOFF``  ``build/signoff/dpd_eco1``        sign-off's run folder on it, for its parasitics
+``ECO_DIFF``     ``build/eco2/diff/diff.json``     the netlist difference
+``ECO_CHAINS``   ``build/eco1/reports``            folder of the start database's stitch order
+``ECO_NAME``     ``eco2``                          prefix of the new cells and nets
+===============  ================================  =================================================
+
+It writes these files into the round's build folder:
+
+====================================  ==========================================================
+File                                  Contents
+====================================  ==========================================================
+``routed.odb``                        routed database, without the start database's fillers
+``reports/functional_eco.txt``        the session's figures
+``reports/functional_cells.tsv``      the new cells (also as ``hold_margin_cells.tsv``)
+``reports/functional_removed.tsv``    the removed cells
+``reports/fillers_start.tsv``         the start database's fillers, for ``eco/fill.tcl``
+``reports/clock_leaves.tsv``          each new flop's leaf, distance and insertion
+``reports/scan_order.txt``            stitch order with the new flops
+``reports/scan_chains.txt``           chain report of that order
+``reports/functional_paths.txt``      worst setup paths through the new nets, before routing
+====================================  ==========================================================
+
+Round 2 runs release 1.1's ``eco/hold_margin.tcl`` with the prefix
+``eco2_hold``, a sibling guard of 6 ps and at most eight buffers at an
+endpoint.
+
+``make eco2-record`` writes the two comparisons of this record into
+``build/eco2/reports``. ``scripts/compare_slack.py`` reads ``report.json``
+of two sign-off runs (``--before``, ``--after``) and writes a
+reStructuredText table (``--out``) with a row for each item of the slack
+check by kind, mode and corner. Each row gives both figures in ps and their
+difference, under the column heads ``--before-name`` and ``--after-name``.
+An item that one run lacks, or a figure that cannot be read, fails the
+script. ``scripts/eco_new_paths.py`` reads sign-off's endpoint slacks
+(``timing/MODE/CORNER/sta.tsv``) of the ECO's run (``--after``) and of the
+run on the release before (``--before``), and the netlist difference
+(``--diff``). A path is new when it ends at a changed or new register or
+starts at a new one. For each mode, corner and side the report (``--out``)
+gives the count of such endpoints and the worst five (``--worst``), each
+with the slack that the same endpoint had before the ECO, or ``-`` where
+the endpoint is new. A missing file, a line that cannot be read, or a mode
+and corner without such rows fails the script.
+
 2 Runs
 ======
 
@@ -201,6 +295,14 @@ signoff-1.2  15.8 min  release 1.2's sign-off run (15.8 min) beside its views (4
                        min) and its first eight own-check targets
 checks-1.2   2.3 min   release 1.2's hand-off SDC and Liberty checks
 ===========  ========  ================================================================
+
+``make release`` hands these steps to ``scripts/run_releases.sh``. A step
+holds lanes that run side by side, and it starts once the step before has
+ended. The targets of a lane run in order, and each runs even after a
+failure, as far as its inputs exist. The log of each target goes to
+``build/checks/TARGET.log`` and its time and result to
+``build/checks/times.tsv``, of which ``runs/release-r5-times.tsv`` is this
+run's copy. The script exits non-zero if any target failed.
 
 - Sign-off under the release bars: SIGNOFF PASS for release 1.0
   (``signoff/dpd.toml``, 29 passed), 1.1 (``signoff/dpd_eco1.toml``, 30

@@ -137,7 +137,90 @@ run ended in SIGNOFF PASS, the record check comparing its figures with the
 row of flow-r10. Of the own checks, 15 passed and ``handoff-sdc-check``
 failed as on flow-r10, in shift at the fast corner.
 
-6 Not checked
+6 Scripts of the hand-off views and reports
+===========================================
+
+The hand-off SDCs of flow-r10 were written again under the release bars
+from a survey of each corner in its own session. ``make views`` runs
+``scripts/survey_handoff_reference.tcl`` in ``sta``, one mode and one
+corner a session, on the hand-off netlist and parasitics as sign-off times
+them. With several corners in one session a generated clock's latency would
+mix the corners. The script reads the parasitics first and then the source
+SDC with the sign-off helper, so each budget variable resolves to the
+register that sign-off picks at this corner. It then lists the early and
+late arrival of that clock at every flip-flop clock pin and at the pins of
+the clock network above them. The RAMs are left out, since their model is
+typical-only. ``scripts/write_handoff_sdc.tcl`` reads the surveys of both
+corners to find one reference pin for both. A budget that resolves without
+a reference pin, a source SDC without budgets, or a clock with no arrival
+at any flip-flop fails the session. The survey takes these settings from
+the environment:
+
+==================  ================================================================
+Variable            Contents
+==================  ================================================================
+``HANDOFF_MODE``    ``func`` or ``shift``
+``HANDOFF_CORNER``  ``slow`` or ``fast``
+``VIEWS_DIR``       folder of the hand-off views (``dpd.v``, ``dpd_CORNER.spef``)
+``HANDOFF_SURVEY``  output file (``VIEWS_DIR/work/handoff_MODE_CORNER.tsv`` in make)
+``SDC_SUFFIX``      suffix of a speed grade's constraints, empty unless set
+==================  ================================================================
+
+The output is tab-separated, with one record a line:
+
+=============================================  ===========================================
+Record                                         Contents
+=============================================  ===========================================
+``corner CORNER``                              corner of the session
+``budget VARIABLE CLOCK PIN``                  register that the helper picks for a budget
+                                               variable at this corner
+``arrival CLOCK KIND PIN EARLY_PS LATE_PS``    earliest and latest rising arrival at a
+                                               flip-flop clock pin (KIND ``register``) or
+                                               at a pin of the clock network above them
+                                               (KIND ``tree``)
+``end``                                        last line of a finished survey
+=============================================  ===========================================
+
+The survey and the hand-off SDC check source
+``scripts/open_icg_libraries.tcl`` after ``flow/common.tcl``. Its procedure
+``open_icg_libraries`` returns the kit's libraries of a corner, with each
+SEQ library replaced by a copy in a work folder
+(``VIEWS_DIR/work/libraries``) from which the ICG clock arc's condition
+``(ENA) + (!ENA * SE)`` is removed. OpenSTA passes no edge through that arc
+while SE is held at 1 (section 2). Shift mode holds ``scan_mode``, and with
+it SE of the root ICGs, at 1, so every ``clk_h`` and ``clk_q`` register
+would go untimed and the mean arrival of ``scan_clk`` would move. Sign-off
+reads the SEQ libraries without that condition as well. A copy is made
+again when the kit's file is newer, and a SEQ library without the condition
+fails the session.
+
+``make liberty-check`` runs ``scripts/check_liberty_model.tcl`` in ``sta``,
+one corner a session. The timing model is instantiated in a wrapper with
+the block's own ports and timed with the port budgets of the hand-off func
+SDC. Each port's worst slack is compared with the flat timing of the same
+corner, which the func sessions of ``make handoff-sdc-check`` write, and
+must lie within 5 ps of it (hold at the outputs is reported and not
+judged). The report goes to ``CHECK_DIR/liberty_CORNER.txt``. The script
+takes these settings from the environment:
+
+=================  ===============================  ================================
+Variable           Default                          Contents
+=================  ===============================  ================================
+``CHECK_CORNER``   none                             ``slow`` or ``fast``
+``VIEWS_DIR``      none                             folder of the hand-off views
+``CHECK_DIR``      ``VIEWS_DIR/checks``             folder of the results
+``LIBERTY_MODEL``  ``VIEWS_DIR/dpd_CORNER.lib``     timing model to check
+``HANDOFF_SDC``    ``VIEWS_DIR/dpd_func.sdc``       SDC with the port budgets
+``FLAT_FIGURES``   ``CHECK_DIR/flat_CORNER.tsv``    flat port slacks
+=================  ===============================  ================================
+
+The path excerpts and the power breakdown of flow-r10 in ``runs/`` come
+from the targets of ``flow/reports.mk``. Each target reads a finished build
+and sign-off's run on it (``SIGNOFF_OUT``), writes into ``REPORTS_DIR``
+(``FLOW_BUILD/reports`` unless set) and copies what is kept into
+``RUNS_DIR`` (``runs`` unless set).
+
+7 Not checked
 =============
 
 The shift repair before routing still reads the shift SDC with

@@ -3,8 +3,6 @@
 # ----------------------------------------------------------------------------
 
 # Usage: PLACED_ODB=build/flow/detail_place.odb openroad -exit scripts/check_floorplan.tcl
-# The floorplan database of the same run (floorplan.odb beside it) gives the
-# synthesized cell area for the starting utilization.
 
 source flow/common.tcl
 
@@ -13,6 +11,8 @@ if {$placed_odb eq "" || ![file exists $placed_odb]} {
     puts "CHECK FAIL: no placed database given ('$placed_odb')"
     exit 1
 }
+# The floorplan database of the same run gives the synthesized cell area for
+# the starting utilization
 set floorplan_odb [file join [file dirname $placed_odb] floorplan.odb]
 
 set misses 0

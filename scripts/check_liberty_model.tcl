@@ -2,11 +2,6 @@
 # check_liberty_model.tcl : port slacks of a timing model against flat timing
 # ----------------------------------------------------------------------------
 
-# Run by sta, one corner a session. The model is instantiated in a wrapper
-# with the block's own ports, timed with the port budgets of the hand-off
-# func SDC, and each port's worst slack is compared with the flat timing of
-# the same corner that the hand-off SDC check wrote.
-
 source flow/common.tcl
 
 proc check_fail {message} {

@@ -2,9 +2,6 @@
 # clock_report.tcl : insertion delay and crossing skew of the clock trees
 # ----------------------------------------------------------------------------
 
-# Sourced with clock_report_procs_only set, it only defines the procedures,
-# which the clock tree stage uses to steer the trees.
-
 namespace eval clock_report {
 
     # Insertion targets at the slow corner, the window around them, and the
@@ -271,6 +268,8 @@ namespace eval clock_report {
     }
 }
 
+# Sourced with clock_report_procs_only set, the file only defines the
+# procedures, which the clock tree stage uses to steer the trees
 if {[info exists clock_report_procs_only] && $clock_report_procs_only} return
 
 # ============================================================================

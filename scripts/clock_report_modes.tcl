@@ -1,25 +1,9 @@
 # ----------------------------------------------------------------------------
-# clock_report_modes.tcl : the clock report, with functional crossings apart
-# from the shift-only crossings through the lockup latches
+# clock_report_modes.tcl : clock report, functional and shift-only crossings apart
 # ----------------------------------------------------------------------------
 
-# The procedures of scripts/clock_report.tcl measure insertion, spread and
-# crossing skew; the clock tree stage steers the trees with them, and they
-# stay as release 1.0 built its trees. That file's own report counts every
-# register pair with a timed path between two clock trees, and the scan
-# chains add pairs that only shift uses: a lockup latch, clocked by the
-# tree that launches into it, hands the chain on to the first flop of the
-# next tree through its scan input. This report judges the functional pairs
-# and the shift-only pairs each against the skew limit and gives them on
-# lines of their own, so that the crossing figure of a functional path is
-# not that of a scan hop. A pair is shift-only when its path ends at a scan
-# input (SI) or starts at a lockup latch.
-#
-# Environment as for scripts/clock_report.tcl: CLOCK_ODB, CLOCK_CORNER,
-# CLOCK_REPORT, CLOCK_SPEF, CLOCK_TARGETS; CLOCK_NEW_FLOPS names a file that
-# lists an ECO's new flops, whose insertion and crossing pairs the report
-# then gives one by one.
-
+# The clock tree stage steers the trees with these procedures, so they stay as
+# release 1.0 built its trees and are extended here
 set clock_report_procs_only 1
 source scripts/clock_report.tcl
 unset clock_report_procs_only
@@ -42,6 +26,7 @@ namespace eval clock_report {
             foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
                 set launch [get_full_name [$start instance]]
                 if {[sink_clock $sinks $launch] ne $launch_clock} continue
+                # A path into a scan input or out of a lockup latch is shift-only
                 set kind [expr {$scan_input || [string match $lockup_pattern $launch] ? "shift" : "functional"}]
                 dict set pairs $kind [list $launch $capture] 1
             }

@@ -2,15 +2,6 @@
 # ----------------------------------------------------------------------------
 # compare_liberty.py : port arcs of two timing models of dpd, side by side
 # ----------------------------------------------------------------------------
-"""Compares the arcs of two Liberty models that write_timing_model wrote for
-the same block, one release against another: every timing() group of every
-pin, keyed by pin, related pin, timing type and table, and every value in
-its tables. Prints the largest change of each timing type and the largest
-overall, and fails when an arc or a table is in one model only, or when a
-file cannot be read, so that a missing arc is never read as no change.
-
-Usage: compare_liberty.py OLD.lib NEW.lib [--label TEXT]
-"""
 
 import argparse
 import re

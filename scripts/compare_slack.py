@@ -2,10 +2,6 @@
 # ----------------------------------------------------------------------------
 # compare_slack.py : sign-off's slack items of two runs, side by side
 # ----------------------------------------------------------------------------
-# Reads report.json of two sign-off runs and writes a reStructuredText table
-# of every item of the slack check (setup, hold, output, recovery, ... by
-# mode and corner): each run's figure in ps and the difference. An item that
-# one run lacks, or a figure that cannot be read, fails.
 
 import argparse
 import json

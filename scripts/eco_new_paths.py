@@ -2,13 +2,6 @@
 # ----------------------------------------------------------------------------
 # eco_new_paths.py : the worst timing paths of an ECO's changed logic
 # ----------------------------------------------------------------------------
-# Reads sign-off's endpoint slacks (timing/MODE/CORNER/sta.tsv) of the ECO's
-# run and of the run on the release before, and the netlist difference
-# (diff.json of eco/netlist_diff.py). A path is new when it ends at a
-# changed or new register or starts at a new one. For each mode, corner and
-# side the report gives the count of such endpoints and the worst few, with
-# the slack that the same endpoint had before the ECO ('-' where it is new).
-# A missing file, an unparsed line or a mode and corner without rows fails.
 
 import argparse
 import json

@@ -2,11 +2,6 @@
 # ----------------------------------------------------------------------------
 # gen_sine_rom.py : writes the NCO quarter-wave sine table module
 # ----------------------------------------------------------------------------
-"""Write rtl/sine_rom.sv, the 256-entry table T[a] of the NCO.
-
-T[a] = round(32767 * sin(2 * pi * (a + 0.5) / 1024)). Run from the top of the
-repository: python3 scripts/gen_sine_rom.py
-"""
 
 import math
 import pathlib

@@ -2,12 +2,6 @@
 # ----------------------------------------------------------------------------
 # hold_path_excerpt.py : worst hold path of each mode from a sign-off run
 # ----------------------------------------------------------------------------
-"""Copies the worst hold path of each mode at one corner out of a sign-off
-run's timing/MODE/CORNER/hold.rpt into one excerpt for runs/. Fails when a
-report is missing or holds no path with a slack.
-
-Usage: hold_path_excerpt.py SIGNOFF_OUT RUN_NAME OUT [--corner FF]
-"""
 
 import argparse
 import re

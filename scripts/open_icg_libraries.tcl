@@ -2,13 +2,7 @@
 # open_icg_libraries.tcl : kit libraries with an unconditional ICG clock arc
 # ----------------------------------------------------------------------------
 
-# Sourced after flow/common.tcl. The kit's ICG clock arc carries the condition
-# "(ENA) + (!ENA * SE)", and OpenSTA passes no edge through it while SE is
-# held at 1. Shift mode holds scan_mode, and with it SE of the root ICGs, at
-# 1, so every clk_h and clk_q register would go untimed and the mean arrival
-# of scan_clk would move. Sign-off reads the SEQ libraries without that
-# condition, and so do the hand-off sessions, from copies in a work folder.
-
+# Needs corner_libraries of flow/common.tcl
 proc open_icg_libraries {kit_corner work_dir} {
     file mkdir $work_dir
     set libs {}
@@ -28,6 +22,10 @@ proc open_icg_copy {lib work_dir} {
     set source [open $lib]
     set text [read $source]
     close $source
+    # OpenSTA passes no edge through the kit's ICG clock arc while SE is held
+    # at 1, as shift mode holds it at the root ICGs, and every clk_h and clk_q
+    # register would go untimed. The copy drops the arc's condition, as
+    # sign-off does.
     set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
     if {!$count} { error "no conditional ICG clock arc found in $lib" }
 

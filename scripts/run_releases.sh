@@ -2,11 +2,6 @@
 # ----------------------------------------------------------------------------
 # run_releases.sh : every release rebuilt, targets side by side
 # ----------------------------------------------------------------------------
-# Each step is a list of make targets that run side by side; a step starts
-# once the one before has ended. Within a lane the targets run in order
-# (scripts/run_checks.sh). Every target runs even after a failure, as far as
-# its inputs exist, and the script exits non-zero if any failed. Logs go to
-# build/checks/NAME.log, the time of each target to build/checks/times.tsv.
 set -u
 mkdir -p build/checks
 times=build/checks/times.tsv
