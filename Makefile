@@ -205,21 +205,34 @@ include eco/eco.mk
 # database
 include eco/eco2.mk
 
+# Release 2.0: the 1228.8 MHz grade of release 1.2, its layout under its own
+# constraints and sign-off configuration
+include grade/grade.mk
+include grade/checks.mk
+include grade/classes.mk
+include grade/image.mk
+
 # Every release from a clean checkout: release 1.0 to GDS, the ECO of 1.1
 # on it and the ECO of 1.2 on that, each with its views, its sign-off run
-# and its own checks. An ECO reads only sign-off's parasitics and endpoint
-# slacks of the release before (a run of those two checks), so the ECOs
-# follow one another while each release's whole sign-off run, its views
-# and its own checks run beside the next ECO, in a lane of four jobs. The
-# synthesis of the 1.2 copy runs beside release 1.0's flow. Eight threads
-# of an ECO or the flow and a lane of four use 12 of 15 cores.
+# and its own checks, and the 1228.8 MHz grade of 1.2. An ECO reads only
+# sign-off's parasitics and endpoint slacks of the release before (a run of
+# those two checks), so the ECOs follow one another while each release's
+# whole sign-off run, its views and its own checks run beside the next ECO,
+# in a lane of four jobs. The synthesis of the 1.2 copy runs beside release
+# 1.0's flow, and the grade's sign-off run beside the last checks of 1.2 and
+# the grade's views and own checks. Eight threads of an ECO, the flow or a
+# sign-off run and a lane of four use 12 of 15 cores.
 SIDE_JOBS ?= 4
+GRADE_CHECKS_LATE := grade-handoff% grade-liberty% grade-lef%
 RELEASE_STEPS := \
     route       flow-route \| eco2-synth \; \
     eco-1.1     eco \| SIGNOFF_JOBS=$(SIDE_JOBS) signoff-run views $(OWN_CHECKS) \; \
     eco-1.2     eco2 \| SIGNOFF_JOBS=$(SIDE_JOBS) eco-signoff-run eco-views $(ECO_OWN_CHECKS) \; \
-    signoff-1.2 eco2-signoff-run \| eco2-views \| $(filter-out eco2-handoff% eco2-liberty%,$(ECO2_OWN_CHECKS)) \; \
-    checks-1.2  $(filter eco2-handoff% eco2-liberty%,$(ECO2_OWN_CHECKS))
+    signoff-1.2 eco2-signoff-run \| eco2-views grade \| $(filter-out eco2-handoff% eco2-liberty%,$(ECO2_OWN_CHECKS)) \; \
+    grade       grade-signoff-run \| NUM_CORES=$(SIDE_JOBS) SIGNOFF_JOBS=$(SIDE_JOBS) SCAN_JOBS=$(SIDE_JOBS) \
+                $(filter eco2-handoff% eco2-liberty%,$(ECO2_OWN_CHECKS)) grade-views \
+                $(filter-out $(GRADE_CHECKS_LATE),$(GRADE_OWN_CHECKS)) \; \
+    checks-2.0  $(filter $(GRADE_CHECKS_LATE),$(GRADE_OWN_CHECKS))
 
 signoff:
 	SCAN_JOBS=4 scripts/run_releases.sh $(RELEASE_STEPS)
@@ -235,9 +248,11 @@ release:
 # ============================================================================
 
 # Function checks with mutants and coverage, of release 1.0's RTL and of the
-# release 1.2 copy, the own checks, then the flow through detailed placement
-# with its checks and sign-off's early run
-CI_CHECKS := function coverage eco2-function eco2-coverage vectors-check xprop xprop-fault formal formal-fails \
+# release 1.2 copy, the bench of the 1228.8 MHz grade, the own checks, then
+# the flow through detailed placement with its checks and sign-off's early
+# run
+CI_CHECKS := function coverage eco2-function eco2-coverage grade-bench grade-bench-saturation-812 \
+             grade-limits-diff grade-limits-diff-fails vectors-check xprop xprop-fault formal formal-fails \
              flow-place flow-check-case flow-stage-faults flow-early
 
 function:
