@@ -311,3 +311,73 @@ below are parts of run ``saturation`` of the 1.2 copy's bench.
      - The equivalence run no longer depends on the configuration, and a
        netlist difference equal to the last keeps its date.
      - ``make -n eco2`` after an edit of the configuration.
+
+3 Findings on release 2.0
+=========================
+
+Rows G1 to G5 are the faults found in the plan of the 1228.8 MHz grade
+(release 2.0, release 1.2's function in the same outline and pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The estimate of +12 ps at ``dout`` holds only against sign-off's
+       derated mean (release 1.0's late mean 388.3 ps at the slow corner).
+       Counted from the clock report's nominal mean (362.9 ps) the same path
+       misses by 13 ps.
+     - medium
+     - The specification states the reference of every port budget and
+       relates it to the clock report's mean (section 9.3). Moving the
+       ``dout`` registers' clock taps toward the mean within sign-off's
+       port-register window, with the output hold buffers judged again
+       against the 20 ps output hold, was planned and was not needed,
+       because release 1.2's layout met +12.4 ps at ``dout[30]``.
+     - Sign-off of the grade (runs g1228-r0 and g1228-r1): output setup
+       and output hold items and the port-register window of the clocks
+       check; ``make grade-handoff-sdc-check``.
+   * - G2
+     - Shortening every path class by one ``clk_f`` window hides the
+       ``clk_h`` and ``clk_q`` windows (175 and 351 ps). The ``clk_q`` row
+       of release 1.0's class table is a lockup-latch scan path, so the
+       table gives no bound for the functional ``clk_q`` paths.
+     - medium
+     - The grade's path class table shortens each class by its own window
+       and gives scan-only paths apart.
+     - ``make grade-path-classes`` (``runs/g1228-path-classes.txt``) and
+       the setup slack of the grade's sign-off.
+   * - G3
+     - A pipeline stage added for timing makes the latency 83, which
+       breaks the drop-in, the pairing of the capture records and the
+       locked bench.
+     - medium
+     - No stage is added. The grade's goals hold the latency at exactly 82
+       (bench minimum and maximum).
+     - The bench and goals of the grade's sign-off. Netlist simulation of
+       the latency across three reset-to-sync timings at the grade's clock
+       (``make grade-latency-sim``).
+   * - G4
+     - The bench rounds its clock to whole picoseconds, so at the grade's
+       period it measures 1228.5 MSPS, short of the goal.
+     - low
+     - The bench runs at 812 ps (1231.5 MSPS). Run ``saturation`` runs at
+       814 ps, because its set-and-clear pairing fails at 812 ps, and its
+       run at 812 ps is listed as an open item (specification, section 9.6).
+     - The bench and throughput goal of the grade's sign-off; the run at
+       812 ps by ``make grade-bench-saturation-812``.
+   * - G5
+     - Uncertainties rounded down (24.4 and 48.8 ps) are smaller than 3%
+       of their periods, and a limits file outside the lock can drift from
+       the locked one unseen.
+     - low
+     - Every setup uncertainty is rounded up to 0.1 ps. The grade's limits
+       file differs from the locked one only in its marked lines, which a
+       check compares.
+     - ``make grade-limits-diff``, which fails on any other difference, and
+       its failing case.

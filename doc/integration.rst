@@ -442,3 +442,40 @@ Power                  48.74 mW at the workload, 0.06 mW more
 
 A top that has integrated release 1.1 takes release 1.2's netlist, SPEF,
 Liberty and SDC files; its floorplan and pin assignment need no change.
+
+12 Changes for the top in release 2.0
+=====================================
+
+Release 2.0 runs release 1.2 at a ``clk_f`` of 1228.8 MHz (specification,
+section 9). The layout is release 1.2's, so the floorplan, pin assignment,
+scan chains and power connections of a top that has integrated release 1.2
+stay as they are. ``make grade-views`` writes the grade's views into
+``build/g1228/views/`` (run g1228-r1). What the top level sees changes as
+follows.
+
+=====================  =========================================================
+View                   Release 2.0 against release 1.2
+=====================  =========================================================
+LEF and pins           release 1.2's abstract (outline, 205 pins, pin order,
+                       obstructions), as ``make grade-lef-check`` compares
+GDS, netlist, SPEF     release 1.2's
+Liberty                no arc changes, since the layout and the derates are
+                       the same; the models carry no clock period
+Hand-off SDC           the same files and reference pins as release 1.2, with
+                       ``clk_f`` at 813.802 ps, the setup uncertainties
+                       24.5 / 48.9 / 97.7 ps of ``clk_f``, ``clk_h`` and
+                       ``clk_q``, and every bound of one ``clk_f`` period at
+                       813.802 ps. The check finds every port group within
+                       0.13 ps of sign-off
+Port budgets           unchanged in picoseconds, so the block keeps 339 ps of
+                       the east side's 814 ps (427 of 904 in release 1.2)
+Power                  54.08 mW at the workload (48.74 mW), RAMs 27.64 mW
+                       (est.); static drop 1.13%
+=====================  =========================================================
+
+The framer that takes ``dout`` must meet its 450 ps output delay counted
+from the same reference as before. At the slow corner ``dout[30]`` then
+keeps +12.4 ps of setup, and output hold at the fast corner +29.65 ps. The
+latency of 82 ``clk_f`` cycles and the capture records are unchanged, so
+eight chains align as before. Software sees no change, and ``ID`` reads
+``0x44504402`` in both releases.

@@ -202,3 +202,32 @@ gives the hand-over and the derivation of these figures.
 A write of 1 to bit 8 clears ``SATURATED`` exactly as a write of 1 to bit 3
 clears ``REPHASED``; a write of 0 leaves it. Other bits of ``STATUS`` are
 unchanged by release 1.2.
+
+7 Release 2.0
+=============
+
+Release 2.0 is release 1.2 at a ``clk_f`` of 1228.8 MHz, with the same
+ports, pins and LEF. For the integrator only the clock frequencies change,
+as the following table gives.
+
+============  ===============  ===============
+Clock         Release 1.2      Release 2.0
+============  ===============  ===============
+``clk_f``     1105.92 MHz      1228.8 MHz
+``clk_h``     552.96 MHz       614.4 MHz
+``clk_q``     276.48 MHz       307.2 MHz
+``aclk``      552.96 MHz       552.96 MHz
+``scan_clk``  100 MHz          100 MHz
+============  ===============  ===============
+
+The port budgets keep their values in picoseconds. ``din`` and ``sync_in``
+are valid 320 ps after ``clk_f`` and held 40 ps, ``dout`` and ``sync_out``
+have an output delay of 450 ps and a hold of 20 ps, and the AXI ports have
+810 ps on ``aclk``. They count from the reference that section 9.3 of the
+specification gives. The east side thus keeps 339 ps of the 814 ps
+``clk_f`` period, against 427 ps of 904 ps in release 1.2.
+
+The register map, the transfers and the request ordering are those of
+release 1.2, so the grade is not visible to software. ``ID`` reads
+``0x44504402`` and ``LATENCY`` reads 82. The ``SATURATED`` bounds of section
+6 are given in ``aclk`` cycles and hold unchanged.

@@ -628,3 +628,176 @@ registers.
 ``ID`` reads ``0x44504402`` (version 02) in release 1.2, so that software
 can tell the release that has ``SATURATED`` apart from releases 1.0 and 1.1
 (``0x44504401``).
+
+9 Release 2.0: 1228.8 MHz grade
+===============================
+
+9.1 Design
+----------
+
+Release 2.0 is a speed grade of release 1.2. It runs release 1.2's function
+at a ``clk_f`` of 1228.8 MHz, with the same registers (``ID`` reads
+``0x44504402``), the same latency (``L`` = 82), the same ports, pins and
+LEF, and release 1.2's layout unchanged. Sections 1 to 8 apply to it except
+for the clocks, margins and powers that this section gives. The grade is not
+visible to software.
+
+9.2 Clocks
+----------
+
+The grade keeps the clocks, dividers and edges of section 3.1 and the modes
+func and shift. Only the frequency of ``clk_f``, and with it those of
+``clk_h`` and ``clk_q``, changes, as the following table gives.
+
+============  ===============================  ===========  ======================  ===============
+Clock         Source                           Period (ns)  Uncertainty setup/hold  Setup window
+                                                                                    lost (ps)
+============  ===============================  ===========  ======================  ===============
+``clk_f``     port ``clk_f``, 1228.8 MHz       0.813802     24.5 ps / 10 ps         87.9
+``clk_h``     root ICG, 614.4 MHz              1.627604     48.9 ps / 10 ps         175.7
+``clk_q``     root ICG, 307.2 MHz              3.255208     97.7 ps / 10 ps         351.4
+``aclk``      port ``aclk``, 552.96 MHz        1.808449     54 ps / 10 ps           0
+``scan_clk``  port ``scan_clk``, 100 MHz       10.0         300 ps / 10 ps          0
+============  ===============================  ===========  ======================  ===============
+
+The setup uncertainty is 3% of the period, rounded up to 0.1 ps, so that it
+is never less than 3%. For ``clk_f``, ``clk_h`` and ``clk_q`` 3% is
+24.414, 48.828 and 97.656 ps. ``aclk`` keeps release 1.0's clock and its
+uncertainty of 54 ps, which is 2.99% of its period (3% would round up to
+54.3 ps). It is the one figure under 3%. The setup window lost is the
+shortening of the period less that of the uncertainty, against release 1.2
+(for ``clk_f`` 90.4 ps less 2.5 ps).
+
+``aclk`` is no longer half of ``clk_f``, so a figure that the earlier
+sections convert from one clock to the other follows the clock in which it
+is given. ``rst_n`` must be held for at least 32 ``clk_f`` cycles (26.0 ns)
+and ``aresetn`` for at least 16 ``aclk`` cycles (28.9 ns). The bounds of
+sections 8.3 and 8.4 hold in ``aclk`` cycles, because the ``clk_f`` part of
+each hand-over only becomes shorter.
+
+9.3 Port budgets and their reference
+------------------------------------
+
+The port budgets are those of the neighbouring blocks and stay in
+picoseconds, so the time left to the block shrinks with the period. The
+table below gives the budgets and the time that remains in the block between
+the port and the port register, less the setup uncertainty.
+
+========================  =======  =====================  ================  ================
+Ports                     Clock    Budget max / min       Left in the       Left in releases
+                                                          block (ps)        1.0 to 1.2 (ps)
+========================  =======  =====================  ================  ================
+``din``, ``sync_in``      clk_f    valid 320 ps after     469               557
+                                   the edge, held 40 ps
+``dout``, ``sync_out``    clk_f    output delay 450 ps,   339               427
+                                   hold 20 ps
+``s_axi_*``               aclk     810 ps in and out,     944               944
+                                   hold 0
+========================  =======  =====================  ================  ================
+
+Every budget counts from the mean clock arrival at the registers of its
+clock, with the late derate applied, as sign-off takes it. Sign-off sets the
+budgets against the register clock pin whose late arrival is nearest the
+mean late arrival of the clock's registers. On release 1.2's layout at the
+slow corner that mean is 388.8 ps and the reference is the clock pin of
+``u_nco_up.freq_middle[7]`` at 389.1 ps (release 1.0's mean was 388.3 ps).
+
+The clock report gives a mean of 362.9 ps for the same registers. It is the
+midpoint of their early and late arrivals (337.0 and 388.8 ps), so the two
+figures differ by half the spread between early and late arrival, 25.9 ps
+at the slow corner. The following table relates them.
+
+==========================================  ===========  ===========
+Figure, ``clk_f`` registers, slow corner    Early (ps)   Late (ps)
+==========================================  ===========  ===========
+Mean arrival                                337.0        388.8
+Clock report's mean (midpoint)              362.9        362.9
+Sign-off's reference pin                    336.7        389.1
+``dout`` registers                          --           390.1 to 417.9
+==========================================  ===========  ===========
+
+The east side therefore keeps 813.802 - 450 - 24.5 = 339 ps from the
+reference for the ``dout`` register's clock-to-output and wire, against
+904.224 - 450 - 27 = 427 ps in release 1.0. The ``dout`` registers' clocks
+arrive up to 28.8 ps after the reference, and each loses that difference
+from this budget. Counted from the clock report's mean instead, the budget
+would be 26.2 ps shorter, which is why the reference is stated with the
+budgets.
+
+9.4 Clock trees and implementation
+----------------------------------
+
+The targets of the clock trees and of the implementation are unchanged, as
+the following table gives.
+
+=====================================  ==========================================
+Target                                 Value
+=====================================  ==========================================
+Mean insertion at SS                   350 ps on ``clk_f``, 420 ps on ``clk_h``
+                                       and ``clk_q``, each within 20 ps
+Skew, both corners                     80 ps within each domain and at every
+                                       crossing register pair
+SLVT share                             at most 28% of cells
+Signal layers                          M1 to M7
+=====================================  ==========================================
+
+9.5 Power and IR drop
+---------------------
+
+The static IR drop limit stays 2% per rail. The RAMs' power scales with the
+clock, so the figures of section 6.3 are taken at 1228.8 / 1105.92 (1.1111)
+of their value and rounded up to 10 uW, as the following table gives.
+
+=======================  =====  ===============  ===============
+Macro                    Count  Release 1.2      Release 2.0
+=======================  =====  ===============  ===============
+``fakeram_256x64``       6      2.5 mW           2.78 mW
+``fakeregfile_64x64``    1      3.0 mW           3.34 mW
+All RAMs                        18.0 mW          20.02 mW
+=======================  =====  ===============  ===============
+
+9.6 Latency and throughput
+--------------------------
+
+The latency is exactly 82 ``clk_f`` cycles, as in release 1.2, and is the
+same after every reset and sync. No pipeline stage is added, and ``K`` and
+``B`` keep their values of section 4. The block takes and gives one sample
+per ``clk_f`` cycle, 1228.8 MSPS.
+
+The testbench rounds its half period to whole picoseconds, so a period of
+813.802 ps would run as 814 ps and measure 1228.5 MSPS, under the goal. The
+grade's bench therefore runs at 812 ps, the longest period with a
+whole-picosecond half period that meets the goal. Timing uses 813.802 ps.
+The clock of each use is given below.
+
+===================================  ============  ============
+Use                                  ``clk_f``     Sample rate
+                                     period
+===================================  ============  ============
+Timing                               813.802 ps    1228.8 MSPS
+Workload and every other bench run   812 ps        1231.5 MSPS
+Bench run ``saturation``             814 ps        1228.5 MSPS
+===================================  ============  ============
+
+The saturation run's set-and-clear pairing places a read and a clear on two
+saturations 160 samples apart. It needs 160 ``clk_f`` periods to lie within
+0.1 ns of a whole number of ``aclk`` periods (1.809 ns in the bench). This
+distance is 0.08 ns at 904 ps and 0.008 ns at 814 ps, but 0.33 ns at
+812 ps, where the run cannot pair any read with a clear and stops. The run
+therefore uses 814 ps, the whole-picosecond period nearest to 813.802 ps.
+Its run at 812 ps is kept as a target of its own
+(``make grade-bench-saturation-812``) and is listed as an open item.
+
+9.7 Margins
+-----------
+
+Setup and hold must be met in func and shift at SS and FF with 5% on-chip
+variation. Hold slack must be at least +10 ps in both modes at FF, as in
+releases 1.1 and 1.2.
+
+9.8 Outline
+-----------
+
+The outline and LEF are release 1.2's. The die is 212.76 x 106.38 um
+(22,633 um2) around the core of section 6.1, under the limit of
+22,900 um2.

@@ -305,3 +305,30 @@ run that decided something is kept beside this table.
      - 61,369
      - not counted
      - eco2.rst, signoff-release-r5.txt, release-r5-times.tsv
+   * - g1228-r0
+     - working tree of the grade's constraints and configuration, on
+       release 1.2's database (eco2-r2)
+     - sign-off's timing groups and bench under ``signoff/dpd_1228.toml``
+       at 1228.8 MHz: every timing check passed; the saturation run failed
+       its pairing at the bench's 812 ps and passed at 814 ps
+     - +12.42 (sign-off, at 813.802 ps)
+     - 0
+     - +12.01 (both modes, FF)
+     - 0
+     - 0
+     - 61,369
+     - not counted
+     - g1228.rst, signoff-g1228-r0.txt
+   * - g1228-r1
+     - the same, on a copy of release 1.2's database in ``build/g1228``
+     - whole sign-off with ``--record``: SIGNOFF PASS, 28 passed; then
+       ``--release``: SIGNOFF PASS with nothing pending; every own check of
+       the grade passes and fails on its bad input
+     - +12.42 (sign-off, at 813.802 ps)
+     - 0
+     - +12.01 (both modes, FF)
+     - 0
+     - 0
+     - 61,369
+     - not counted
+     - g1228.rst, signoff-g1228-r1.txt, signoff-g1228-release.txt

@@ -18,6 +18,26 @@ dpd,setup_slack_ns,0.099919
 dpd,synth_cells,52981
 dpd,timed_endpoints,26146
 dpd,wire_length_um,242658
+dpd_1228,bench_cycles,47482
+dpd_1228,bench_latency_cycles,82
+dpd_1228,bench_saturation_visible_cycles,6
+dpd_1228,bench_throughput_msps,1231.53
+dpd_1228,bench_workload_end_ns,24277.2
+dpd_1228,bench_workload_start_ns,17210.3
+dpd_1228,cell_area_um2,8090.38
+dpd_1228,core_area_um2,21499.1
+dpd_1228,die_area_um2,22633.4
+dpd_1228,excepted_endpoints,374
+dpd_1228,exceptions,18
+dpd_1228,hold_slack_ns,0.012005
+dpd_1228,latency_spread_cycles,0
+dpd_1228,max_delays_ns,2.62225
+dpd_1228,period_ns,0.813802
+dpd_1228,power_mw,54.0809
+dpd_1228,setup_slack_ns,0.012423
+dpd_1228,synth_cells,53064
+dpd_1228,timed_endpoints,26182
+dpd_1228,wire_length_um,246475
 dpd_eco1,bench_cycles,43976
 dpd_eco1,bench_latency_cycles,82
 dpd_eco1,bench_throughput_msps,1106.19

@@ -1,0 +1,233 @@
+.. ----------------------------------------------------------------------------
+.. g1228.rst : release 2.0, release 1.2's layout at 1228.8 MHz
+.. ----------------------------------------------------------------------------
+
+==========================================================
+g1228-r0 and g1228-r1: release 1.2's layout at 1228.8 MHz
+==========================================================
+
+1 Grade and method
+==================
+
+Release 2.0 is release 1.2 at a ``clk_f`` of 1228.8 MHz (specification,
+section 9). Its constraints are ``constraints/func_1228.sdc`` and
+``constraints/shift_1228.sdc``, release 1.0's files with the ``clk_f``,
+``clk_h`` and ``clk_q`` periods and setup uncertainties of the grade and
+every bound of one ``clk_f`` period at 813.802 ps. Its limits
+(``signoff/dpd_1228.limits.toml``) are the specification's limits with nine
+figures changed, each under a comment that gives its reason, and
+``make grade-limits-diff`` holds the rest equal to the locked file
+(``runs/g1228-limits.txt``):
+
+=====================================  ============  =============
+Figure                                 Locked        Grade
+=====================================  ============  =============
+``clk_f`` period                       0.904224 ns   0.813802 ns
+``clk_f`` setup uncertainty            27 ps         24.5 ps
+``clk_h`` period                       1.808449 ns   1.627604 ns
+``clk_h`` setup uncertainty            54 ps         48.9 ps
+``clk_q`` period                       3.616898 ns   3.255208 ns
+``clk_q`` setup uncertainty            108 ps        97.7 ps
+RAM power, ``fakeram_256x64``          2.5 mW        2.78 mW
+RAM power, ``fakeregfile_64x64``       3.0 mW        3.34 mW
+Throughput goal                        1105.92 MSPS  1228.8 MSPS
+=====================================  ============  =============
+
+The sign-off configuration ``signoff/dpd_1228.toml`` includes that file and
+the settings that every configuration of the block shares, names the grade's
+modes, repeats release 1.2's crossing entry for the saturation hand-over,
+and adds goals of its own: hold at least +10 ps and latency exactly 82
+cycles. It cannot include the locked limits, whose clock entries would bind
+first, and sign-off's lock check notes that its limits are its own. The
+modes of releases 1.0 to 1.2 moved from the shared settings into
+``signoff/dpd.modes.toml`` for this, with no other change.
+
+``grade/grade.mk`` writes the grade's design description from release 1.2's
+patched copy, with ``clk_f`` at 0.812 ns for the bench and 0.813802 ns as
+its target, and copies release 1.2's database, netlist, DEF, GDS and scan
+chain reports into ``build/g1228/``. The flow's scripts take the grade's
+constraints by the suffix ``_1228`` (``SDC_SUFFIX``), which is empty for
+the earlier releases.
+
+2 Runs
+======
+
+2.1 g1228-r0: release 1.2's database under the grade
+----------------------------------------------------
+
+The cheapest attempt was sign-off of release 1.2's final database
+(``build/eco2``) under the grade's configuration, timing groups first
+(``runs/signoff-g1228-r0.txt``). Every timing check passed: setup +12.42 ps
+at ``dout[30]`` (SS), hold +12.01 ps at an SI pin (FF) in both modes, the
+clocks check's port-register window, the SDC, the constraints and the
+exceptions. Each slack item moved by its own window and no other
+(``runs/g1228-slack.rst``, written by ``make grade-record``):
+
+=======================  ===========  ===========  ==========
+Item (kind/mode/corner)  Release 1.2  Release 2.0  Difference
+=======================  ===========  ===========  ==========
+setup/func/SS            +126.63 ps   +38.71 ps    -87.92 ps
+output_setup/func/SS     +100.35 ps   +12.42 ps    -87.93 ps
+recovery/func/SS         +891.55 ps   +801.13 ps   -90.42 ps
+hold/func/FF             +12.01 ps    +12.01 ps    +0.00 ps
+output_hold/func/FF      +29.65 ps    +29.65 ps    +0.00 ps
+hold/shift/FF            +12.01 ps    +12.01 ps    +0.00 ps
+=======================  ===========  ===========  ==========
+
+The bench, with every run at 812 ps, failed one run::
+
+    FAIL  bench        16 of 17 items passed, 79 s
+        fail run/test=saturation: BENCH FAIL set and clear pairs did not span the setting (cycle 70439, 57196468)
+
+The run places a read and a clear at the same distance after two
+saturations 160 samples apart, and judges a pair only when the two places
+agree within 0.1 ns. The ``aclk`` edges must therefore fall alike after
+both saturations, which needs 160 ``clk_f`` periods within 0.1 ns of a whole
+number of ``aclk`` periods (1.809 ns in the bench). At 904 ps they miss by
+0.08 ns and at 814 ps by 0.008 ns, at 812 ps by 0.33 ns, so no pair was
+judged and the run stopped on its own precondition. No check of the flag
+failed. The grade's saturation run therefore takes 814 ps, the
+whole-picosecond period nearest the grade's, by a ``+period_ns`` ahead of
+sign-off's own, which the bench reads first. With it every run passed,
+the workload measuring 1231.5 MSPS and every run 82 cycles of latency.
+The run at 812 ps stays as a listed miss (``make
+grade-bench-saturation-812``, which passes only while that run fails in
+that way and every other run passes).
+
+2.2 Path classes at both rates
+------------------------------
+
+``make grade-path-classes`` times the database at both rates, one session
+a rate and corner, and gives each class its worst functional path, with
+scan-only paths apart (``runs/g1228-path-classes.txt``; the worst paths
+stage by stage in ``runs/g1228-paths.txt``). Every class moved by its own
+window within 0.1 ps of the estimate, and none went below zero. Some of its
+rows follow (slack in ps, setup at SS).
+
+=========================  ==========  =========  =======  ========  ======
+Class                      Kind        1105.92    Shrink   Estimate  1228.8
+=========================  ==========  =========  =======  ========  ======
+``dout``, ``sync_out``     functional  +100.3     87.9     +12.4     +12.4
+``clk_f`` to ``clk_f``     functional  +126.6     87.9     +38.7     +38.7
+Recombination, up-mix      functional  +149.5     87.9     +61.6     +61.6
+``clk_f`` to ``clk_q``     functional  +193.1     80.1     +113.0    +112.9
+``clk_f`` to ``clk_h``     functional  +230.0     85.3     +144.7    +144.7
+``din``, ``sync_in``       functional  +344.0     87.9     +256.1    +256.1
+``clk_h`` to ``clk_f``     functional  +405.5     87.9     +317.6    +317.6
+Root ICG enables           functional  +413.1     87.9     +325.2    +325.1
+``clk_h`` to ``clk_q``     functional  +1367.4    170.5    +1196.9   +1196.8
+``clk_q`` to ``clk_q``     functional  +2324.8    351.4    +1973.4   +1973.4
+``clk_h`` to ``clk_f``     scan-only   +179.0     42.7     +136.3    +136.3
+``clk_q`` to ``clk_q``     scan-only   +299.2     34.9     +264.3    +264.3
+=========================  ==========  =========  =======  ========  ======
+
+Release 1.0's class table mixed scan paths into two rows: its ``clk_q`` to
+``clk_q`` figure (299.5 ps) and its ``clk_h`` to ``clk_f`` figure
+(176.7 ps) are paths through the lockup latches of chains 3 and 6, which
+launch on the falling edge and lose only half a period. The functional
+``clk_q`` paths keep more than 1.9 ns, and the worst functional ``clk_h``
+to ``clk_f`` path is a RAM read into the delay line's unpacking registers.
+Functional hold is the same at both rates. Only the two paths out of the
+lockup latches moved in hold, by 45.2 ps, half the period's change.
+
+2.3 The output ports
+--------------------
+
+The output ports are the thinnest class. ``dout[30]`` keeps +12.42 ps
+against sign-off's reference, the clock pin of ``u_nco_up.freq_middle[7]``
+at 389.1 ps late arrival at SS, where the clock report's mean is 362.9 ps
+(specification, section 9.3). The fix planned for a miss was to move the
+``dout`` registers' clock taps (up to 417.9 ps) toward that reference
+within the port-register window and to judge the output hold buffers again
+against the 20 ps output hold. It was not needed, and no cell was changed.
+The ``dout[30]`` path carries six hold buffers of release 1.0's hold ECO,
+about 128 ps at SS (``runs/g1228-paths.txt``), which keep its output hold
+at +29.65 ps at FF.
+
+2.4 g1228-r1: whole sign-off with the record
+--------------------------------------------
+
+``make grade-signoff-run SIGNOFF_RECORD=--record`` ran every check on the
+grade's folder (``runs/signoff-g1228-r1.txt``) and ended in **SIGNOFF
+PASS**, 28 passed. Frozen, antenna, rebuilt, levels, faults and record were
+not applicable. A first start with a ``[frozen]`` table against release
+1.2 stopped at once (``frozen.start is the final layout itself``), since
+the grade's database is release 1.2's byte for byte, and the table was
+taken out. The run wrote the ``dpd_1228`` rows of ``runs/signoff.csv``.
+
+=================================  ===============  ===============
+Figure                             Release 1.2      Release 2.0
+=================================  ===============  ===============
+Setup, func, SS                    +100.35 ps       +12.42 ps
+Hold, both modes, FF               +12.01 ps        +12.01 ps
+Throughput (bench)                 1106.2 MSPS      1231.5 MSPS
+Latency, every run                 82               82
+Power at the workload              48.74 mW         54.08 mW
+RAM power (est.)                   24.94 mW         27.64 mW
+Static IR drop                     1.01%            1.13% (7.9 mV)
+Mutants caught                     28 of 30         28 of 30
+=================================  ===============  ===============
+
+The mutant check draws the same 30 mutants as for release 1.2, and the same
+two survive: mutant 4 (bit 1 of the second interpolator's rounding sum) and
+mutant 5 (``tag_stage[2]`` stuck at 1). Both are proved equal to the RTL at
+the specified minimum reset by ``make formal``, whose modules the release
+1.2 patch does not touch.
+
+``signoff run signoff/dpd_1228.toml --release`` on the same folder then
+ended in **SIGNOFF PASS** with ``signoff/pending`` empty, 29 passed, its
+record check finding all 22 figures within their tolerance of the recorded
+rows (``runs/signoff-g1228-release.txt``).
+
+3 Own checks of the grade
+=========================
+
+Each own check ran on the grade's database and passed, and each failed on
+its bad input. The following table gives them.
+
+==============================  ==============================================
+Target                          Result
+==============================  ==============================================
+``grade-flow-check``            2:1 core and die, RAMs and pins in place, 8
+                                chains, longest 0.30% over the mean
+``grade-clock-report``          equal to release 1.2's report at both corners
+``grade-vt-check``              SLVT 4.2% of cells
+``grade-scan-flush``            all eight chains in release 1.2's stitch
+                                order
+``grade-handoff-sdc-check``     every port group within 0.13 ps of sign-off
+``grade-liberty-check``         every judged port within 4.79 ps of flat
+                                timing
+``grade-lef-check``             outline, 205 pins, pin order and 11
+                                obstruction shapes equal to release 1.2's
+``grade-limits-diff``           nine figures changed, 48 equal
+``grade-xprop``                 no control output unknown after reset, at
+                                812 ps
+``grade-latency-sim``           82 cycles on the final netlist at 812 ps,
+                                syncs 13, 46 and 303 cycles after ``rst_n``
+                                (divider stretched by 3, 0 and 1 cycles)
+==============================  ==============================================
+
+The latency simulation runs the netlist without delays, so it shows the
+cycle latency and not the timing. Its three timings stretch the divider by
+three of the four possible counts. The check of the limits file reads the
+nine changed figures against their rules (3% rounded up, the clock ratio,
+the power scaled by the clock) and fails on any other difference.
+
+4 Views
+=======
+
+``make grade-views`` writes the grade's views into ``build/g1228/views/``.
+The GDS, LEF, netlist, SPEF and both Liberty models equal release 1.2's
+(``scripts/compare_liberty.py``: no arc changes). The hand-off SDCs differ
+from release 1.2's only in the clock periods, setup uncertainties and the
+bounds of one ``clk_f`` period, and count their budgets from the same
+reference pins.
+
+5 Not done and open
+===================
+
+- The saturation run at 812 ps fails its pairing (section 2.1).
+- The output ports keep +12.4 ps at the slow corner, the least of any
+  class.
+- The latency simulation does not reach the divider's third stretch count
+  in its target (section 3).

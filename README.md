@@ -10,12 +10,78 @@ ASAP7 with seven RAM macros, synchronous full, half and quarter-rate clocks
 made by root clock gates, an AXI4-Lite register interface on `aclk` and eight
 scan chains.
 
-![Routed layout of release 1.2 (run eco2-r2), M2 to M7, drawn by scripts/layout_image.py](runs/layout.png)
+![Floorplan of release 2.0 (run g1228-r1, the layout of release 1.2): RAMs, cells by unit and pins by interface, drawn by scripts/floorplan_image.py](runs/layout_1228.png)
+
+## Release 2.0
+
+Release 2.0 is the 1228.8 MHz grade of release 1.2: the same function (`ID`
+`0x44504402`), pins, LEF and latency (82 `clk_f` cycles), with `clk_f` at
+1228.8 MHz, `clk_h` at 614.4 MHz and `clk_q` at 307.2 MHz (specification,
+section 9; interface specification, section 7). Release 1.2's final layout
+met every check at the grade without a change, so the grade is that layout
+under its own constraints (`constraints/func_1228.sdc`,
+`constraints/shift_1228.sdc`), limits (`signoff/dpd_1228.limits.toml`: the
+specification's limits with the three datapath clocks, the two RAM powers
+and the throughput goal of the grade) and sign-off configuration
+(`signoff/dpd_1228.toml`). `make grade` copies release 1.2's database into
+`build/g1228/`. Release 1.2 stays the released part at 1105.92 MHz. Figures
+from run g1228-r1, the whole sign-off run of the grade (`runs/g1228.rst`),
+unless a row names another run:
+
+- Sign-off: `signoff run signoff/dpd_1228.toml --record`: **SIGNOFF PASS**,
+  which wrote the `dpd_1228` rows of `runs/signoff.csv`; `--release` on the
+  same database: **SIGNOFF PASS**, `signoff/pending` empty
+  (`runs/signoff-g1228-r1.txt`, `runs/signoff-g1228-release.txt`).
+- The first attempt, sign-off of release 1.2's database under the grade
+  (run g1228-r0), passed every timing check. Each path class moved by its
+  own window (87.9 ps for `clk_f`, 175.7 ps for `clk_h`, 351.4 ps for
+  `clk_q`) within 0.1 ps of its estimate, and none went below zero
+  (`make grade-path-classes`, `runs/g1228-path-classes.txt`).
+- The bench runs at 812 ps (1231.5 MSPS), since its half period is a whole
+  number of picoseconds and 814 ps measures only 1228.5 MSPS. Its
+  saturation run alone runs at 814 ps, because at 812 ps its set-and-clear
+  pairing finds no read and clear placed alike and the run stops on that
+  precondition (specification, section 9.6). That run at 812 ps is a listed
+  miss, reproduced by `make grade-bench-saturation-812`.
+
+| Target | Required | Release 2.0 | Run |
+|---|---|---|---|
+| Throughput | 1228.8 MSPS | 1231.5 MSPS at the bench's 812 ps | sign-off bench, `+test=workload` |
+| Latency | exactly 82 clk_f cycles, after every reset and sync | 82 in every run; 82 on the final netlist at syncs 13, 46 and 303 cycles after `rst_n` | sign-off bench and goals; `grade-latency-sim` |
+| Setup | slack >= 0, both modes, SS/TT/FF | +12.42 ps (func, SS, `dout[30]`); worst register path +38.71 ps; +801 ps (shift, SS) | sign-off |
+| Hold | at least +10 ps, both modes, FF | +12.01 ps (func and shift, FF) | sign-off |
+| Port budgets | din 320/40 ps, dout 450/-20 ps, AXI 810 ps, from sign-off's reference | met; reference `u_nco_up.freq_middle[7]`, late arrival 389.1 ps at SS against the clock report's mean of 362.9 ps | sign-off; `grade-handoff-sdc-check` (within 0.13 ps) |
+| Insertion delay | 350 / 420 / 420 ps within 20 ps at SS | 362.9, 431.4, 423.7 ps | `grade-clock-report` |
+| Skew | 80 ps within a domain and at every crossing pair, both corners | spread at most 65.1 ps; crossings 70.8 / 31.1 / 35.9 ps at SS | `grade-clock-report` |
+| SLVT share | at most 28% of cells | 4.2% | `grade-vt-check` |
+| Routing | M1 to M7, clean | as release 1.2: 0 router violations, DRC and LVS clean | sign-off |
+| Static IR drop | 2% per rail, RAMs at 2.78 and 3.34 mW | 1.13% (7.9 mV) at 54.08 mW (RAMs 27.64 mW, est.) | sign-off |
+| Outline and LEF | release 1.2's; die at most 22,900 um2 | equal to release 1.2's; 22,633 um2 | `grade-lef-check`; sign-off |
+| Limits | the locked limits but for the grade's figures | nine figures changed, 48 equal | `grade-limits-diff` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equal by `make formal` | sign-off mutants |
+
+Closed in release 2.0: every sign-off check at the grade with nothing
+pending, every own check of the grade with its bad input, and review rows
+G1 to G5 each with its test or run.
+
+Open in release 2.0, besides release 1.2's list below:
+
+- The saturation run at the bench's 812 ps fails its pairing and is a
+  listed miss; the grade's sign-off runs it at 814 ps.
+- The output ports keep +12.4 ps of setup at SS, the least of any class,
+  counted from sign-off's reference; counted from the clock report's mean
+  they would miss by 13.8 ps (specification, section 9.3).
+- The latency simulation of the netlist runs without delays, and its three
+  timings reach three of the divider's four stretch counts.
 
 ## Release 1.2
 
-Release 1.2 is commit ae23be5, the commit of its release rebuild; later
-commits change only records and documents. It adds `STATUS.SATURATED`
+Release 1.2 is commit ae23be5, the commit of its release rebuild. Later
+commits change only records and documents, and scripts and make files in
+ways that leave its results alone (the grade's constraint suffix, the modes
+in a file of their own, scripts' opening paragraphs moved into the run
+records), which the release rebuild of release 2.0 compares. Its routed
+layout is drawn in `runs/layout.png` (M2 to M7). It adds `STATUS.SATURATED`
 (bit 8, RO/W1C) and reads `ID` as `0x44504402` (specification, section 8;
 interface specification, section 6). It is a functional ECO on release
 1.1's database in `build/eco2/` (`make eco2`): `eco/release_1_2.patch` is
@@ -44,7 +110,8 @@ make still rebuilds releases 1.0 and 1.1. Figures from ECO run eco2-r2
 - Bench of the 1.2 copy (`make eco2-function`, `make eco2-coverage`, in
   `make ci`): all twelve runs pass with latency 82 and throughput 1106.2
   MSPS, visibility 6 `aclk` cycles measured (bound 16), coverage 99.2% /
-  98.6%, mutants 29/30 and 20/20, the nine faults of the flag caught.
+  98.6%, mutants 28/30 (survivors 4 and 5, both proved equal by `make
+  formal`) and 20/20, the nine faults of the flag caught.
 - Own checks on the release 1.2 database: all six pass and each fails on
   its bad input (twelve `eco2-` targets): floorplan (8 chains, 6,237 flops,
   longest 0.30% over the mean), clock report (new flops within 50.7 ps of
@@ -252,9 +319,12 @@ Open, none of them a sign-off item:
 
 ## State
 
-Release 1.2 is the current release: the functional ECO that adds
-`STATUS.SATURATED`, on release 1.1's database, built in `build/eco2/` by
-`make eco2` and signed off with `signoff/dpd_eco2.toml` (`runs/eco2.rst`).
+Release 2.0 is the current release: the 1228.8 MHz grade of release 1.2,
+release 1.2's layout signed off with `signoff/dpd_1228.toml` in
+`build/g1228/` (`runs/g1228.rst`). Release 1.2 is the current release at
+1105.92 MHz: the functional ECO that adds `STATUS.SATURATED`, on release
+1.1's database, built in `build/eco2/` by `make eco2` and signed off with
+`signoff/dpd_eco2.toml` (`runs/eco2.rst`).
 Release 1.1 is the hold-margin ECO on release 1.0's database
 (`build/eco1/`, `signoff/dpd_eco1.toml`, `runs/eco1.rst`). The rest of this
 section and the targets table below describe release 1.0.
@@ -309,9 +379,9 @@ and OpenROAD-flow-scripts (`$FLOW_HOME`, with its asap7 platform), Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage through `signoff`, the vector and four-state checks, the formal proofs, the flow through detailed placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: bench, mutants and coverage through `signoff` (release 1.0's RTL and the release 1.2 copy), the grade's bench and its listed miss, the grade's limits check, the vector and four-state checks, the formal proofs, the flow through detailed placement with its checks, and `signoff --early` on the placed database |
 | `make` or `make flow-route` | synthesis and every flow stage in `build/flow/` through the clock trees, shift-mode hold repair, routing, the hold ECO in func and in shift, fill and GDS, then the clock report at both corners |
-| `make signoff` | every release from a clean checkout (`scripts/run_releases.sh`): release 1.0's flow to GDS, the ECO of release 1.1 and the ECO of release 1.2, each with its views, its whole sign-off run and its own checks (each own check with its bad input); each release's sign-off run, views and own checks go beside the next ECO; `build/checks/times.tsv` gives each target's time |
+| `make signoff` | every release from a clean checkout (`scripts/run_releases.sh`): release 1.0's flow to GDS, the ECO of release 1.1, the ECO of release 1.2 and the 1228.8 MHz grade of release 2.0, each with its views, its whole sign-off run and its own checks (each own check with its bad input); each release's sign-off run, views and own checks go beside the next step; `build/checks/times.tsv` gives each target's time |
 | `make release` | `make signoff` with sign-off's release bars (`signoff run --release`) |
 | `make signoff-1.0`, `make release-1.0` | release 1.0 alone: `make flow-route`, the views, the whole sign-off run and the own checks |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and a self-contained SDC for each mode in `build/flow/views/` |
@@ -325,6 +395,10 @@ and OpenROAD-flow-scripts (`$FLOW_HOME`, with its asap7 platform), Yosys with
 | `make eco2-signoff`, `make eco2-release` | `make eco2`, its views, `signoff run signoff/dpd_eco2.toml` (with the release bars) and the own checks on the release 1.2 database |
 | `make eco2-views`, `make eco2-own-checks`, `make eco2-record` | the release 1.2 views in `build/eco2/views/`; the own checks alone; the slack items against release 1.1 and the worst paths of the changed logic |
 | `make eco2-function`, `make eco2-coverage` | bench and mutants, and coverage, of the release 1.2 copy through `signoff/dpd_eco2.toml` (in `make ci`) |
+| `make grade` | release 2.0 on a build of release 1.2: the grade's design description and a copy of release 1.2's database, netlist, DEF, GDS and chain reports in `build/g1228/` |
+| `make grade-signoff`, `make grade-release` | `make grade`, its views, `signoff run signoff/dpd_1228.toml` (with the release bars) and the own checks of the grade |
+| `make grade-views`, `make grade-own-checks`, `make grade-record`, `make grade-path-classes`, `make grade-layout-image` | the grade's views in `build/g1228/views/`; its own checks alone; the slack items and limits against release 1.2 and the locked file; the path classes at both rates; the floorplan picture, each copied to `runs/` |
+| `make grade-bench`, `make grade-bench-saturation-812` | the bench of the grade through `signoff/dpd_1228.toml`, and the listed miss of its saturation run at 812 ps (both in `make ci`) |
 
 `build/` is a link to a folder outside the checkout, or a plain folder. A
 flow stage reads the database of the one before, so `make` restarts at the
@@ -341,6 +415,10 @@ against release 1.0's stitch order. The `eco2-` targets do the same on the
 release 1.2 database, whose scan flush traces release 1.2's stitch order
 (the new flops stitched in) and whose clock report gives each new flop's
 insertion and crossing pairs on a line of its own.
+The `grade-` targets run them on the grade's database with the grade's
+constraints (`grade-flow-check`, `grade-clock-report`, `grade-vt-check`,
+`grade-scan-flush`, `grade-handoff-sdc-check`, `grade-liberty-check`, each
+with its twin), and add the checks of the table's last four rows.
 
 | Check | Target | Bad input |
 |---|---|---|
@@ -353,6 +431,10 @@ insertion and crossing pairs on a line of its own.
 | Hand-off SDCs, read with no project procedures, give sign-off's worst port slacks within 0.5 ps, both modes and corners (`scripts/check_handoff_sdc.tcl`) | `handoff-sdc-check` | a din budget moved by 20 ps (`handoff-sdc-check-fails`) |
 | Each Liberty model in a wrapper gives the flat port slacks within 5 ps, output hold aside (`scripts/check_liberty_model.tcl`) | `liberty-check` | a din setup arc moved by 30 ps (`liberty-check-fails`) |
 | Latency unchanged across reset-to-sync timings on the final netlist | bench run `bypass` on the netlists, in sign-off's gatesim | the older route-t1 netlist, which it failed |
+| Latency of exactly 82 cycles on the final netlist at the grade's bench clock, at three reset-to-sync timings that stretch the divider differently, without delays (`scripts/latency_sim.py`) | `grade-latency-sim` | a netlist with a register added on every `dout` bit (`grade-latency-sim-fails`) |
+| No control output unknown after reset, on the 1.2 copy at the grade's bench clock | `grade-xprop` | the same run without a reset (`grade-xprop-fault`) |
+| The grade's limits equal the locked limits but for the grade's nine figures, each held to its rule (`grade/compare_limits.py`) | `grade-limits-diff` | a drop limit of 2.5% (`grade-limits-diff-fails`) |
+| The grade's LEF equals release 1.2's: outline, pins, pin order, obstructions (`grade/compare_lef.py`) | `grade-lef-check` | a pin moved by 0.144 um (`grade-lef-check-fails`) |
 
 ## Documents
 
@@ -363,11 +445,13 @@ specification (ports, registers and the outcome of colliding requests), the
 plan review (faults found in the plan and in the signed-off block, and their
 tests), the integration notes (pins, clocks, chain alignment, constraints,
 scan, power, margins, figures that rest on the RAM models, hand-off views,
-changes for the top in releases 1.1 and 1.2) and the closure document (the known
-risks against the closure run, power by unit and domain), and the release
-notes of releases 1.0, 1.1 and 1.2. `runs/` holds the table of flow runs with a
+changes for the top in releases 1.1, 1.2 and 2.0) and the closure document
+(the known risks against the closure run, power by unit and domain), and the
+release notes of releases 1.0, 1.1, 1.2 and 2.0. The specification's
+section 9 gives the 1228.8 MHz grade. `runs/` holds the table of flow runs with a
 record of each run that decided something (the release 1.1 ECO runs in
-`runs/eco1.rst`, the release 1.2 ECO runs in `runs/eco2.rst`), the worst-path excerpts, pictures, pin map and
+`runs/eco1.rst`, the release 1.2 ECO runs in `runs/eco2.rst`, the grade's
+runs in `runs/g1228.rst`), the worst-path excerpts, pictures, pin map and
 power breakdown of the closure run, `runs/signoff.csv` the figures of the
 recorded sign-off run, and `signoff/pending` every open sign-off item with
 its figure.
