@@ -12,10 +12,10 @@ DPD actuator ``dpd``: release notes, 2.0
 Release 2.0 of ``dpd`` is the 1228.8 MHz grade of release 1.2: the same
 function (``ID`` ``0x44504402``), the same LEF and the same latency of 82
 ``clk_f`` cycles, signed off at a ``clk_f`` of 1228.8 MHz with constraints,
-limits and a sign-off configuration of its own. Release 1.2's final layout
-met every check at the grade without a change, so the grade's database is
-release 1.2's. The figures come from runs g1228-r0 and g1228-r1
-(``runs/g1228.rst``).
+limits and a sign-off configuration of its own, at commit afc98de. Release
+1.2's final layout met every check at the grade without a change, so the
+grade's database is release 1.2's. The figures come from runs g1228-r0 and
+g1228-r1 (``runs/g1228.rst``).
 
 =====================  =========================================================
 Item                   Release 2.0
@@ -76,6 +76,12 @@ Own checks                      all pass, each fails on its bad input
 - The path classes at both rates, each with its own window and scan-only
   paths apart: none below zero, each within 0.1 ps of its estimate.
 - Review rows G1 to G5, each with its test or run.
+- The rebuild: one ``make release NUM_CORES=8 SIGNOFF_JOBS=8`` from an empty
+  build folder in a fresh clone of the release commit afc98de (run
+  release-r6, 3 h 24 min on 15 cores) rebuilt releases 1.0, 1.1, 1.2 and
+  2.0 with SIGNOFF PASS under the release bars for each and all 73 targets
+  passing, with sign-off figures equal to the recorded rows and the grade's
+  database and views equal to g1228-r1's.
 
 5 Open and known weaknesses
 ===========================

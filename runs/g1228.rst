@@ -223,7 +223,55 @@ from release 1.2's only in the clock periods, setup uncertainties and the
 bounds of one ``clk_f`` period, and count their budgets from the same
 reference pins.
 
-5 Not done and open
+5 Rebuild
+=========
+
+Run release-r6: one ``make release NUM_CORES=8 SIGNOFF_JOBS=8`` from an
+empty build folder in a fresh clone of afc98de, with the locked limits
+beside it, on a 15-core machine. It took 3 h 24 min (23:13 to 02:37 UTC)
+and passed 73 of 73 targets (``runs/release-r6-times.tsv``,
+``runs/signoff-release-r6.txt``). CI ran from another clean clone of the
+same commit during its first step and passed in 19.4 min.
+
+===========  ========  ================================================================
+Step         Time      Targets, side by side
+===========  ========  ================================================================
+route        82.9 min  ``flow-route`` (release 1.0 to GDS) beside the 1.2 synthesis
+                       (1.1 min)
+eco-1.1      37.8 min  the ECO of release 1.1 beside release 1.0's whole sign-off run
+                       (21.3 min), its views and its own checks
+eco-1.2      40.6 min  the ECO of release 1.2 beside release 1.1's sign-off run
+                       (22.0 min), views and own checks
+signoff-1.2  18.4 min  release 1.2's sign-off run beside its views, the grade's copy
+                       of its database and its first eight own-check targets
+grade        21.9 min  the grade's sign-off run (14.9 min) beside release 1.2's
+                       hand-off SDC and Liberty checks, the grade's views (4.7 min)
+                       and its first fourteen own-check targets
+checks-2.0   2.4 min   the grade's LEF, hand-off SDC and Liberty checks
+===========  ========  ================================================================
+
+- Sign-off under the release bars: SIGNOFF PASS for release 1.0 (29
+  passed), 1.1 (30), 1.2 (31) and 2.0 (``signoff/dpd_1228.toml``, 29), each
+  with its lock and record checks passed.
+- Each run's figures equal the recorded rows of ``runs/signoff.csv`` to the
+  row's six digits: 19 of 19 for release 1.0, 19 of 19 for 1.1, 20 of 20
+  for 1.2 and 20 of 20 for 2.0.
+- All 42 slack items of each of the four sign-off runs equal those of run
+  release-r5 (releases 1.0 to 1.2) and of g1228-r1 (the grade), and the
+  clock reports of releases 1.2 and 2.0 at both corners equal the earlier
+  ones line for line. The moved modes, the constraint suffix and the
+  comment-only script changes therefore left releases 1.0 to 1.2 as they
+  were.
+- The grade's database, DEF and netlist equal g1228-r1's bit for bit. Its
+  views equal g1228-r1's (LEF, both Liberty models, the three hand-off
+  SDCs, netlist), and its hand-off SDC check tables are the same. The GDS
+  differs only in its time stamps, and KLayout's layout comparison finds
+  the two layouts equal.
+
+The grade step's side lane (22 min) outlasted the grade's sign-off run
+(15 min), so the lane, not the sign-off run, set that step's time.
+
+6 Not done and open
 ===================
 
 - The saturation run at 812 ps fails its pairing (section 2.1).

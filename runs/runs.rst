@@ -332,3 +332,19 @@ run that decided something is kept beside this table.
      - 61,369
      - not counted
      - g1228.rst, signoff-g1228-r1.txt, signoff-g1228-release.txt
+   * - release-r6
+     - afc98de (release 2.0), a fresh clone, empty build folder
+     - one ``make release NUM_CORES=8 SIGNOFF_JOBS=8``, 3 h 24 min: releases
+       1.0, 1.1, 1.2 and 2.0 with views, sign-off under the release bars
+       (SIGNOFF PASS each, lock and record passed) and own checks, 73 of 73
+       targets pass; sign-off figures equal the recorded rows, slack items
+       equal release-r5's and g1228-r1's, the grade's database and views
+       equal g1228-r1's
+     - +12.42 (sign-off, 2.0)
+     - 0
+     - +12.01 (both modes, FF)
+     - 0
+     - 0
+     - 61,369
+     - not counted
+     - g1228.rst, signoff-release-r6.txt, release-r6-times.tsv

@@ -1,11 +1,12 @@
 # dpd: sample-rate-reduced DPD actuator
 
-`dpd` is the digital predistortion actuator of one transmit chain. It takes one
-complex 16-bit sample per `clk_f` cycle (1105.92 MHz) from crest-factor
-reduction, computes a correction at a quarter of the sample rate from four
-basis branches (two engines, each with an aligned and a lagging gain table in
-an active and a shadow RAM bank), interpolates it back to full rate, up-mixes
-it to the carrier offset and adds it to the delayed input. The block is flat in
+`dpd` is the digital predistortion actuator of one transmit chain. It takes
+one complex 16-bit sample per `clk_f` cycle (1105.92 MHz, or 1228.8 MHz in
+the grade of release 2.0) from crest-factor reduction, computes a correction
+at a quarter of the sample rate from four basis branches (two engines, each
+with an aligned and a lagging gain table in an active and a shadow RAM bank),
+interpolates it back to full rate, up-mixes it to the carrier offset and adds
+it to the delayed input. The block is flat in
 ASAP7 with seven RAM macros, synchronous full, half and quarter-rate clocks
 made by root clock gates, an AXI4-Lite register interface on `aclk` and eight
 scan chains.
@@ -14,7 +15,9 @@ scan chains.
 
 ## Release 2.0
 
-Release 2.0 is the 1228.8 MHz grade of release 1.2: the same function (`ID`
+Release 2.0 is commit afc98de, the commit of its release rebuild; later
+commits change only records and documents. It is the 1228.8 MHz grade of
+release 1.2: the same function (`ID`
 `0x44504402`), pins, LEF and latency (82 `clk_f` cycles), with `clk_f` at
 1228.8 MHz, `clk_h` at 614.4 MHz and `clk_q` at 307.2 MHz (specification,
 section 9; interface specification, section 7). Release 1.2's final layout
@@ -37,6 +40,15 @@ unless a row names another run:
   own window (87.9 ps for `clk_f`, 175.7 ps for `clk_h`, 351.4 ps for
   `clk_q`) within 0.1 ps of its estimate, and none went below zero
   (`make grade-path-classes`, `runs/g1228-path-classes.txt`).
+- Rebuild: `make release NUM_CORES=8 SIGNOFF_JOBS=8` now rebuilds releases
+  1.0, 1.1 and 1.2 and the grade. Run release-r6, one such run from an
+  empty build folder in a fresh clone of afc98de, took 3 h 24 min on 15
+  cores and passed 73 of 73 targets: SIGNOFF PASS under the release bars
+  for all four releases with lock and record passed, the sign-off figures
+  of each equal to its recorded rows, every slack item of the four runs
+  equal to the earlier runs', and the grade's database, netlist and views
+  equal to g1228-r1's (`runs/g1228.rst`, section 5;
+  `runs/signoff-release-r6.txt`, `runs/release-r6-times.tsv`).
 - The bench runs at 812 ps (1231.5 MSPS), since its half period is a whole
   number of picoseconds and 814 ps measures only 1228.5 MSPS. Its
   saturation run alone runs at 814 ps, because at 812 ps its set-and-clear
@@ -52,7 +64,7 @@ unless a row names another run:
 | Hold | at least +10 ps, both modes, FF | +12.01 ps (func and shift, FF) | sign-off |
 | Port budgets | din 320/40 ps, dout 450/-20 ps, AXI 810 ps, from sign-off's reference | met; reference `u_nco_up.freq_middle[7]`, late arrival 389.1 ps at SS against the clock report's mean of 362.9 ps | sign-off; `grade-handoff-sdc-check` (within 0.13 ps) |
 | Insertion delay | 350 / 420 / 420 ps within 20 ps at SS | 362.9, 431.4, 423.7 ps | `grade-clock-report` |
-| Skew | 80 ps within a domain and at every crossing pair, both corners | spread at most 65.1 ps; crossings 70.8 / 31.1 / 35.9 ps at SS | `grade-clock-report` |
+| Skew | 80 ps within a domain and at every crossing pair, both corners | spread at most 65.1 ps at SS and 39.1 ps at FF; functional crossings (f/h, f/q, h/q) 70.8 / 31.1 / 35.9 ps at SS, 41.1 / 13.9 / 23.3 ps at FF | `grade-clock-report` |
 | SLVT share | at most 28% of cells | 4.2% | `grade-vt-check` |
 | Routing | M1 to M7, clean | as release 1.2: 0 router violations, DRC and LVS clean | sign-off |
 | Static IR drop | 2% per rail, RAMs at 2.78 and 3.34 mW | 1.13% (7.9 mV) at 54.08 mW (RAMs 27.64 mW, est.) | sign-off |
@@ -61,8 +73,9 @@ unless a row names another run:
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equal by `make formal` | sign-off mutants |
 
 Closed in release 2.0: every sign-off check at the grade with nothing
-pending, every own check of the grade with its bad input, and review rows
-G1 to G5 each with its test or run.
+pending, every own check of the grade with its bad input, review rows G1 to
+G5 each with its test or run, and the rebuild of all four releases in one
+`make release` from an empty folder (release-r6).
 
 Open in release 2.0, besides release 1.2's list below:
 
