@@ -53,9 +53,9 @@ The slave decodes a 16-bit byte address, and bits [1:0] are ignored. Any
 address not listed, the table window of an engine that is not built, a write
 with ``s_axi_wstrb`` other than 4'hF and a write to a read-only register are
 answered with SLVERR and have no effect. Reads of write-only locations return
-0 with SLVERR. ``CONTROL`` and ``NCO_FREQ`` read back the value last accepted
-on the ``aclk`` side, which can differ from the datapath copy after ``rst_n``
-alone.
+0 with SLVERR. Bits that a register does not name read 0 and ignore writes.
+``CONTROL`` and ``NCO_FREQ`` read back the value last accepted on the ``aclk``
+side, which can differ from the datapath copy after ``rst_n`` alone.
 
 ==============  ==============  ======  ==========  ================================================
 Offset          Name            Access  Reset       Description
@@ -65,7 +65,7 @@ Offset          Name            Access  Reset       Description
 0x0008          NCO_FREQ        RW      0           32-bit frequency word, acts at a sync
 0x000C          COMMAND         WO                  bit 0 SWAP: request a bank swap at the next sync;
                                                     bit 1 CAPTURE: arm a capture at the next sync
-0x0010          STATUS          RO/W1C  0           see below
+0x0010          STATUS          RO/W1C  see below   status bits, see below
 0x0014          LATENCY         RO      ``L``       latency in clk_f cycles
 0x0018          CONFIG          RO                  bits [3:0] BRANCHES, bits [7:4] ENGINES
 0x1000-0x27FF   TABLE           WO                  gain tables, section 3
@@ -82,12 +82,28 @@ Bit    Name              Meaning
 1      CAPTURE_PENDING   a capture is armed or running
 2      CAPTURE_DONE      a capture has completed since the last arm
 3      REPHASED          a sync changed the divider phase (write 1 to clear,
-                         cleared by ``aresetn``, kept through ``rst_n``)
+                         kept through ``rst_n``)
 4      ACTIVE_BANK       bank that the engines read
 5      DATAPATH_RESET    the datapath is held in reset by ``rst_n``
 6      STAGED            the table staging register holds a lower half
 7      CORRECTION        the correction is active
 =====  ================  =====================================================
+
+``aresetn`` clears REPHASED, STAGED and SATURATED (section 6), and the other
+bits show the datapath.
+
+A bit shows a datapath event at most 80 ``clk_f`` cycles plus 4 ``aclk``
+cycles after the sync sample that causes it enters ``din``. For the end of
+CAPTURE_PENDING and for CAPTURE_DONE the bound counts instead from the
+capture's last output sample leaving ``dout``. SWAP_PENDING and
+CAPTURE_PENDING read 1 from the write response of their command.
+
+A re-phase whose sync enters ``din`` 8 ``aclk`` cycles or more after the write
+response of a write that clears REPHASED sets REPHASED again. A re-phase whose
+sync enters ``din`` while ``aresetn`` is applied, or in the 8 ``aclk`` cycles
+before it falls, may or may not set REPHASED after the release. A re-phase
+whose sync enters ``din`` in the 14 ``aclk`` cycles before ``rst_n`` falls can
+be lost.
 
 Writes of ``CONTROL``, ``NCO_FREQ`` and ``COMMAND`` and table writes are
 transfers to the datapath. Their write response is returned after the datapath
@@ -131,7 +147,10 @@ complete, and CAPTURE_DONE then.
 
 A read of either record while CAPTURE_PENDING is set is answered with SLVERR.
 The records are undefined before the first capture after power-up. A sync that
-changes the phase during a capture leaves the rest of the record undefined.
+changes the phase in cycle ``n`` during a capture leaves undefined the input
+entries of samples from ``n - 8`` on and the output entries of ``dout`` cycles
+from ``n`` on. A capture cut by ``rst_n`` keeps the entries taken 16 or more
+``clk_f`` cycles before ``rst_n`` fell, and the others are undefined.
 
 5 Request ordering
 ==================
@@ -139,31 +158,35 @@ changes the phase during a capture leaves the rest of the record undefined.
 The slave takes one request at a time. The outcome wherever requests can meet
 on one address or resource is given below.
 
-=====================================================  ==================================================
-Case                                                   Outcome
-=====================================================  ==================================================
-read and write presented in the same cycle             the write is taken first
-two table halves                                       lower then matching upper writes the word; any
-                                                       other order answers the upper half with SLVERR
-table write while a swap is pending                    SLVERR, nothing written, staging unchanged
-COMMAND.SWAP while a swap is pending                   OKAY, no further swap; pending lasts from the
-                                                       command until every engine reads the new bank
-COMMAND.CAPTURE while a capture is pending             OKAY, no effect on the running capture
-capture read while CAPTURE_PENDING                     SLVERR
-CONTROL or NCO_FREQ written twice before a sync        the last value acts
-transfer to the datapath while ``rst_n`` is applied    SLVERR, no effect
-transfer in flight when ``rst_n`` falls                OKAY if the datapath side took it before the
-                                                       reset (a table word is written, a register copy
-                                                       is then cleared); otherwise SLVERR, and a table
-                                                       word may or may not have been written
-transfer in flight when ``aresetn`` falls              completes in the datapath or has no effect; no
-                                                       response
-access in the first cycle after ``aresetn`` ends       waits for ready, then completes normally
-transfer to the datapath within 8 ``aclk`` cycles      SLVERR with no effect, or completes normally;
-after ``rst_n`` ends                                   from the 8th cycle on it completes normally
-register access in the first cycle after ``rst_n``     completes normally
-ends
-=====================================================  ==================================================
+======================================================================  ==================================================
+Case                                                                    Outcome
+======================================================================  ==================================================
+read and write presented in the same cycle                              the write is taken first, also when the read has
+                                                                        waited, so a read waits while writes follow back
+                                                                        to back
+two table halves                                                        lower then matching upper writes the word; any
+                                                                        other order answers the upper half with SLVERR
+table write while a swap is pending                                     SLVERR, nothing written, staging unchanged
+COMMAND.SWAP while a swap is pending                                    OKAY, no further swap; pending lasts from the
+                                                                        command until every engine reads the new bank
+COMMAND.CAPTURE while a capture is pending                              OKAY, no effect on the running capture
+capture read while CAPTURE_PENDING                                      SLVERR
+CONTROL or NCO_FREQ written twice before a sync                         the last value acts
+transfer to the datapath while ``rst_n`` is applied                     SLVERR, no effect
+transfer in flight when ``rst_n`` falls                                 OKAY if the datapath side took it before the reset
+                                                                        (a table word is written, a register copy is then
+                                                                        cleared); otherwise SLVERR, and a table word may
+                                                                        or may not have been written
+capture read while ``rst_n`` is applied, or in flight when it falls     as a transfer to the datapath (SLVERR and 0, or
+                                                                        the record data if the datapath side took it
+                                                                        before the reset)
+transfer in flight when ``aresetn`` falls                               completes in the datapath or has no effect; no
+                                                                        response
+access in the first cycle after ``aresetn`` ends                        waits for ready, then completes normally
+transfer to the datapath within 8 ``aclk`` cycles after ``rst_n`` ends  SLVERR with no effect, or completes normally; from
+                                                                        the 8th cycle on it completes normally
+register access in the first cycle after ``rst_n`` ends                 completes normally
+======================================================================  ==================================================
 
 6 Release 1.2
 =============
@@ -175,7 +198,7 @@ transfers or the request ordering of sections 2 to 5.
 Offset          Name            Access  Reset       Description
 ==============  ==============  ======  ==========  ================================================
 0x0000          ID              RO      0x44504402  block identifier and version (02: release 1.2)
-0x0010          STATUS          RO/W1C  0           bits 0 to 7 as in section 2; bit 8 below
+0x0010          STATUS          RO/W1C  section 2   bits 0 to 7 as in section 2; bit 8 below
 ==============  ==============  ======  ==========  ================================================
 
 =====  ================  =====================================================
@@ -183,10 +206,9 @@ Bit    Name              Meaning
 =====  ================  =====================================================
 8      SATURATED         the output add's saturation changed a value that
                          ``dout`` carried, in I or in Q, since the bit was
-                         last cleared (write 1 to clear, cleared by
-                         ``aresetn``, kept through ``rst_n``; a setting in
-                         the same ``aclk`` cycle as a write-one-to-clear
-                         wins)
+                         last cleared (write 1 to clear, kept through
+                         ``rst_n``; a setting in the same ``aclk`` cycle as
+                         a write-one-to-clear wins)
 =====  ================  =====================================================
 
 A blanked output sample does not set ``SATURATED``, nor does a sum of
@@ -229,5 +251,6 @@ specification gives. The east side thus keeps 339 ps of the 814 ps
 
 The register map, the transfers and the request ordering are those of
 release 1.2, so the grade is not visible to software. ``ID`` reads
-``0x44504402`` and ``LATENCY`` reads 82. The ``SATURATED`` bounds of section
-6 are given in ``aclk`` cycles and hold unchanged.
+``0x44504402`` and ``LATENCY`` reads 82. The bounds of sections 2 to 6 are
+given in cycles of the clock that they name and hold unchanged in those
+cycles.

@@ -165,8 +165,10 @@ request, each written over AXI (section 5). All three act at a sync sample
   the correction inactive from ``m_s``.
 
 A transfer acts at the first sync sample that enters ``din`` after its AXI
-write response. A sync that enters while the transfer is in flight may or may
-not see it.
+write response. It is in flight from the cycle in which the master presents
+its address and data. A sync that enters ``din`` while the transfer is in
+flight may or may not see it, and a sync that enters before then never sees
+it.
 
 3 Clocks, resets and modes
 ==========================
@@ -227,7 +229,9 @@ sync, and a sync that changes the phase blanks it again for the same count
 (section 4). ``sync_out`` is ``sync_in`` delayed by exactly the latency on
 ``clk_f`` registers and is never blanked.
 
-Sync samples must be at least 8 cycles apart.
+Sync samples must be at least 8 cycles apart. A sync in the first four
+``clk_f`` cycles after ``rst_n`` is released may be ignored, by ``sync_out``
+and the divider alike.
 
 3.3 Resets
 ----------
@@ -243,12 +247,14 @@ Reset         Effect of the reset alone
 ============  =====================================================================
 ``rst_n``     Clears the datapath, the divider, the datapath's copies of
               ``CONTROL`` and ``NCO_FREQ``, the swap request, the active bank
-              (bank 0), the capture state and the correction (inactive until
-              re-enabled and swapped). ``dout`` and ``sync_out`` are 0.
+              (bank 0), the capture state (``CAPTURE_PENDING`` and
+              ``CAPTURE_DONE``) and the correction (inactive until re-enabled
+              and swapped). ``dout`` and ``sync_out`` are 0.
               RAM contents are kept. AXI stays available: register reads and
               writes that stay in the ``aclk`` domain complete normally, and
-              every transfer to the datapath is answered with SLVERR, including
-              one in flight when ``rst_n`` falls.
+              every transfer to the datapath is answered with SLVERR. The
+              outcome of one in flight when ``rst_n`` falls is given in the
+              interface specification, section 5.
 ``aresetn``   Clears the AXI slave, the ``aclk`` registers and the table staging
               register. The AXI ready and valid outputs are low from the moment
               ``aresetn`` falls. The datapath keeps streaming with the values it
