@@ -205,34 +205,40 @@ include eco/eco.mk
 # database
 include eco/eco2.mk
 
-# Release 2.0: the 1228.8 MHz grade of release 1.2, its layout under its own
+# Release 1.3: the functional ECO of the blank window and the end of a
+# pending swap on the release 1.2 database
+include eco/eco3.mk
+include tests/formal/formal_1_3.mk
+
+# Release 2.1: the 1228.8 MHz grade of release 1.3, its layout under its own
 # constraints and sign-off configuration
 include grade/grade.mk
 include grade/checks.mk
 include grade/classes.mk
 include grade/image.mk
 
-# Every release from a clean checkout: release 1.0 to GDS, the ECO of 1.1
-# on it and the ECO of 1.2 on that, each with its views, its sign-off run
-# and its own checks, and the 1228.8 MHz grade of 1.2. An ECO reads only
-# sign-off's parasitics and endpoint slacks of the release before (a run of
-# those two checks), so the ECOs follow one another while each release's
-# whole sign-off run, its views and its own checks run beside the next ECO,
-# in a lane of four jobs. The synthesis of the 1.2 copy runs beside release
-# 1.0's flow, and the grade's sign-off run beside the last checks of 1.2 and
-# the grade's views and own checks. Eight threads of an ECO, the flow or a
+# Every release from a clean checkout: release 1.0 to GDS and the ECOs of
+# 1.1, 1.2 and 1.3, each on the one before, each with its views, its
+# sign-off run and its own checks, and the 1228.8 MHz grade of 1.3. An ECO
+# reads only sign-off's parasitics and endpoint slacks of the release before
+# (a run of those two checks), so the ECOs follow one another while each
+# release's whole sign-off run, its views and its own checks run beside the
+# next ECO, in a lane of four jobs. The synthesis of the 1.2 and 1.3 copies
+# runs beside release 1.0's flow, and the grade's sign-off run beside the
+# last checks of 1.3 and the grade's views and own checks. Eight threads of an ECO, the flow or a
 # sign-off run and a lane of four use 12 of 15 cores.
 SIDE_JOBS ?= 4
 GRADE_CHECKS_LATE := grade-handoff% grade-liberty% grade-lef%
 RELEASE_STEPS := \
-    route       flow-route \| eco2-synth \; \
+    route       flow-route \| eco2-synth eco3-synth \; \
     eco-1.1     eco \| SIGNOFF_JOBS=$(SIDE_JOBS) signoff-run views $(OWN_CHECKS) \; \
     eco-1.2     eco2 \| SIGNOFF_JOBS=$(SIDE_JOBS) eco-signoff-run eco-views $(ECO_OWN_CHECKS) \; \
-    signoff-1.2 eco2-signoff-run \| eco2-views grade \| $(filter-out eco2-handoff% eco2-liberty%,$(ECO2_OWN_CHECKS)) \; \
+    eco-1.3     eco3 \| SIGNOFF_JOBS=$(SIDE_JOBS) eco2-signoff-run eco2-views $(ECO2_OWN_CHECKS) \; \
+    signoff-1.3 eco3-signoff-run \| eco3-views grade \| $(filter-out eco3-handoff% eco3-liberty%,$(ECO3_OWN_CHECKS)) \; \
     grade       grade-signoff-run \| NUM_CORES=$(SIDE_JOBS) SIGNOFF_JOBS=$(SIDE_JOBS) SCAN_JOBS=$(SIDE_JOBS) \
-                $(filter eco2-handoff% eco2-liberty%,$(ECO2_OWN_CHECKS)) grade-views \
+                $(filter eco3-handoff% eco3-liberty%,$(ECO3_OWN_CHECKS)) grade-views \
                 $(filter-out $(GRADE_CHECKS_LATE),$(GRADE_OWN_CHECKS)) \; \
-    checks-2.0  $(filter $(GRADE_CHECKS_LATE),$(GRADE_OWN_CHECKS))
+    checks-2.1  $(filter $(GRADE_CHECKS_LATE),$(GRADE_OWN_CHECKS))
 
 signoff:
 	SCAN_JOBS=4 scripts/run_releases.sh $(RELEASE_STEPS)
@@ -248,11 +254,12 @@ release:
 # ============================================================================
 
 # Function checks with mutants and coverage, of release 1.0's RTL and of the
-# release 1.2 copy, the bench of the 1228.8 MHz grade, the own checks, then
+# release 1.3 copy, the bench of the 1228.8 MHz grade, the own checks, then
 # the flow through detailed placement with its checks and sign-off's early
 # run
-CI_CHECKS := function coverage eco2-function eco2-coverage grade-bench grade-bench-saturation-812 \
+CI_CHECKS := function coverage eco3-function eco3-coverage grade-bench grade-bench-saturation-812 \
              grade-limits-diff grade-limits-diff-fails vectors-check xprop xprop-fault formal formal-fails \
+             formal-1.3 formal-1.3-fails \
              flow-place flow-check-case flow-stage-faults flow-early
 
 function:

@@ -4,7 +4,7 @@
 
 GRADE_BUILD   ?= build/g1228
 GRADE_NETLIST ?= $(GRADE_BUILD)/final.v
-GRADE_SRC     ?= build/eco2/src
+GRADE_SRC     ?= build/eco3/src
 GRADE_HALF_NS ?= 0.406
 GRADE_JOBS    ?= 4
 
@@ -36,7 +36,7 @@ grade-latency-sim-fails:
 	grep "^LATENCY SIM FAIL: .*dout latency 83, specified 82" $(GRADE_WORK)/latency/fails/check.log
 
 # ============================================================================
-# Four-state check of the release 1.2 copy
+# Four-state check of the release 1.3 copy
 # ============================================================================
 
 GRADE_XPROP := $(GRADE_WORK)/xprop

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# classes.mk : path classes of the grade against release 1.2
+# classes.mk : path classes of the grade against release 1.3
 # ----------------------------------------------------------------------------
 
 # The database and the parasitics are no prerequisites, so that the table
@@ -9,7 +9,7 @@ GRADE_CLASS_ODB            ?= build/g1228/final.odb
 GRADE_CLASS_SPEF_DIR       ?= build/signoff/dpd_1228/parasitics
 GRADE_CLASS_SIGNOFF        ?= $(patsubst %/,%,$(dir $(GRADE_CLASS_SPEF_DIR)))
 GRADE_CLASS_TIMING         ?= $(GRADE_CLASS_SIGNOFF)/timing/func
-GRADE_CLASS_RELEASE_TIMING ?= build/signoff/dpd_eco2/timing/func
+GRADE_CLASS_RELEASE_TIMING ?= build/signoff/dpd_eco3/timing/func
 GRADE_CLASS_RUN            ?= $(notdir $(GRADE_CLASS_SIGNOFF))
 GRADE_CLASS_OUT            ?= $(GRADE_BUILD)/reports
 GRADE_CLASS_RUNS           ?= runs

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# grade.mk : release 2.0, the 1228.8 MHz grade of release 1.2
+# grade.mk : release 2.1, the 1228.8 MHz grade of release 1.3
 # ----------------------------------------------------------------------------
 
 GRADE_BUILD       ?= build/g1228
@@ -29,7 +29,7 @@ GRADE_DESIGN_EDIT := .clocks[0].period_ns = $$bench | .clocks[0].target_ns = $$t
     | .flow.sdc = ["constraints/func$(GRADE_SDC_SUFFIX).sdc"] \
     | .bench.plusargs |= map(if . == "+test=saturation" then $$saturation else . end)
 
-$(GRADE_DESIGN): $(ECO2_DESIGN) grade/grade.mk
+$(GRADE_DESIGN): $(ECO3_DESIGN) grade/grade.mk
 	@mkdir -p $(dir $@)
 	jq --argjson bench $(GRADE_BENCH_NS) --argjson target $(GRADE_TARGET_NS) \
 	    --arg saturation "+period_ns=$(GRADE_SATURATION_NS) +test=saturation" '$(GRADE_DESIGN_EDIT)' $< > $@.tmp
@@ -38,11 +38,11 @@ $(GRADE_DESIGN): $(ECO2_DESIGN) grade/grade.mk
 
 grade-src: $(GRADE_DESIGN)
 
-# Release 1.2's layout met the grade unchanged, so the grade's database,
-# netlist, DEF, GDS and scan chains are copies of release 1.2's
+# Release 1.3's layout met the grade unchanged, so the grade's database,
+# netlist, DEF, GDS and scan chains are copies of release 1.3's
 GRADE_COPIES := final.odb final.def final.v final.gds floorplan.odb reports/scan_chains.txt reports/scan_order.txt
 
-$(addprefix $(GRADE_BUILD)/,$(GRADE_COPIES)): $(GRADE_BUILD)/%: $(ECO2_BUILD)/%
+$(addprefix $(GRADE_BUILD)/,$(GRADE_COPIES)): $(GRADE_BUILD)/%: $(ECO3_BUILD)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -123,18 +123,18 @@ grade-scan-flush grade-scan-flush-fails: grade-%: grade
 grade-handoff-sdc-check grade-handoff-sdc-check-fails grade-liberty-check grade-liberty-check-fails: grade-%: grade-views
 	$(GRADE_MAKE) $* HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_OUT)
 
-# The grade's LEF must equal release 1.2's but for its header
+# The grade's LEF must equal release 1.3's but for its header
 GRADE_LEF_CASE := $(GRADE_BUILD)/tests/lef_pin_moved
 
 .PHONY: grade-lef-check grade-lef-check-fails
 
-grade-lef-check: grade-views eco2-views grade/compare_lef.py
-	python3 grade/compare_lef.py --reference $(ECO2_BUILD)/views/dpd.lef --lef $(GRADE_BUILD)/views/dpd.lef
+grade-lef-check: grade-views eco3-views grade/compare_lef.py
+	python3 grade/compare_lef.py --reference $(ECO3_BUILD)/views/dpd.lef --lef $(GRADE_BUILD)/views/dpd.lef
 
-grade-lef-check-fails: grade-views eco2-views grade/compare_lef.py
+grade-lef-check-fails: grade-views eco3-views grade/compare_lef.py
 	@mkdir -p $(GRADE_LEF_CASE)
 	python3 grade/compare_lef.py --move-pin "dout[30]" --lef $(GRADE_BUILD)/views/dpd.lef --out $(GRADE_LEF_CASE)/dpd.lef
-	if python3 grade/compare_lef.py --reference $(ECO2_BUILD)/views/dpd.lef --lef $(GRADE_LEF_CASE)/dpd.lef \
+	if python3 grade/compare_lef.py --reference $(ECO3_BUILD)/views/dpd.lef --lef $(GRADE_LEF_CASE)/dpd.lef \
 	    > $(GRADE_LEF_CASE)/check.log 2>&1; then echo "compare_lef passed a moved pin"; exit 1; fi
 	cat $(GRADE_LEF_CASE)/check.log
 	grep "LEF MISS: pin dout\[30\]" $(GRADE_LEF_CASE)/check.log
@@ -174,7 +174,7 @@ grade-release:
 	$(MAKE) --no-print-directory grade-signoff SIGNOFF_RELEASE=--release
 
 # ============================================================================
-# Run record of the grade against release 1.2
+# Run record of the grade against release 1.3
 # ============================================================================
 
 # Every slack item of the two sign-off runs side by side; runs/ keeps a copy
@@ -182,8 +182,8 @@ grade-release:
 
 grade-record:
 	@mkdir -p $(GRADE_BUILD)/reports
-	python3 scripts/compare_slack.py --before $(ECO2_SIGNOFF_OUT)/report.json --after $(GRADE_SIGNOFF_OUT)/report.json \
-	    --before-name "Release 1.2" --after-name "Release 2.0" --out $(GRADE_BUILD)/reports/slack_compare.rst
+	python3 scripts/compare_slack.py --before $(ECO3_SIGNOFF_OUT)/report.json --after $(GRADE_SIGNOFF_OUT)/report.json \
+	    --before-name "Release 1.3" --after-name "Release 2.1" --out $(GRADE_BUILD)/reports/slack_compare.rst
 	cp $(GRADE_BUILD)/reports/slack_compare.rst runs/g1228-slack.rst
 	python3 grade/compare_limits.py --locked signoff/dpd.limits.toml --grade signoff/dpd_1228.limits.toml \
 	    > $(GRADE_BUILD)/reports/limits_compare.txt

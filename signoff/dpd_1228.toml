@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # dpd_1228.toml : sign-off configuration of the 1228.8 MHz grade of release
-# 1.2 (release 2.0)
+# 1.3 (release 2.1)
 # ----------------------------------------------------------------------------
 
 # The grade's own limits (the specification's limits with the grade's clocks,
@@ -9,21 +9,21 @@
 # would bind first.
 include = ["signoff/dpd_1228.limits.toml", "signoff/dpd.settings.toml"]
 
-# The design description of the 1.2 copy, with the bench's clock at the
+# The design description of the 1.3 copy, with the bench's clock at the
 # grade (grade/grade.mk writes it)
 design = "$grade/design.json"
 
-# The grade's build folder, which holds a copy of release 1.2's database, and
-# release 1.2's own
+# The grade's build folder, which holds a copy of release 1.3's database, and
+# release 1.3's own
 [vars]
 grade = "build/g1228"
 flow  = "build/g1228"
-start = "build/eco2"
+start = "build/eco3"
 
-# The netlist of synthesis is the 1.2 copy's. The database is a copy of
-# release 1.2's, byte for byte, so the grade has no [frozen] table: sign-off
+# The netlist of synthesis is the 1.3 copy's. The database is a copy of
+# release 1.3's, byte for byte, so the grade has no [frozen] table: sign-off
 # refuses a start database that is the final layout itself. The grade's own
-# LEF check compares its abstract with release 1.2's.
+# LEF check compares its abstract with release 1.3's.
 [files]
 synth = "$start/synth/synth.v"
 odb   = "$flow/final.odb"
@@ -42,10 +42,10 @@ name = "shift"
 sdc  = ["constraints/shift_1228.sdc"]
 
 # ============================================================================
-# Clock-domain crossings of release 1.2
+# Clock-domain crossings of release 1.2, unchanged
 # ============================================================================
 
-# As in release 1.2's configuration: the saturation flag's four-phase
+# As in release 1.3's configuration: the saturation flag's four-phase
 # hand-over, each way through the project's two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
@@ -56,12 +56,12 @@ reason = "request and acknowledge levels of the saturation hand-over, each throu
 # Goals of the grade
 # ============================================================================
 
-# Hold at least +10 ps in both modes at the fast corner, as releases 1.1 and 1.2
+# Hold at least +10 ps in both modes at the fast corner, as releases 1.1 to 1.3
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.010
 
-# Latency exactly 82 clk_f cycles, as release 1.2, so that eight chains align
+# Latency exactly 82 clk_f cycles, as release 1.3, so that eight chains align
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 82
