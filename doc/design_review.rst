@@ -381,3 +381,53 @@ Rows G1 to G5 are the faults found in the plan of the 1228.8 MHz grade
        check compares.
      - ``make grade-limits-diff``, which fails on any other difference, and
        its failing case.
+
+4 Findings on release 1.2, mended in release 1.3
+================================================
+
+Rows H1 and H2 are faults of release 1.2's RTL, each shown by a failing
+case against the specification. Release 1.3 mends both, as a functional ECO
+on release 1.2's layout. The bench cases named below are parts of runs
+``phases`` and ``registers`` of the 1.3 copy's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A re-phasing sync 109, 110 or 111 cycles after another re-phasing
+       sync falls in phase 1, 2 or 3 of the grid that the first one set.
+       ``dout`` stays 0 from the first sync's cycle 10 to the second's
+       cycle 117, so the one to three results between the two blanks
+       (section 4) are lost. The blank flag carried a running blank into
+       the count that the second sync reloads.
+     - high
+     - The running window keeps its own remaining count beside the
+       reloaded one, and the blank is the union of the windows, which join
+       only where they overlap or touch.
+     - Bench case "syncs N cycles apart" (N = 109, 110, 111, 107, 108, 112
+       and 113, every ``dout`` cycle from the first blank to the end of the
+       second judged); fault ``blank_windows_joined`` fails it.
+   * - H2
+     - With ``scan_mode`` 1 and ``scan_en`` 0, where ``clk_h`` and
+       ``clk_q`` take every ``scan_clk`` edge, a swap changes
+       ``ACTIVE_BANK`` but ``SWAP_PENDING`` never ends: table writes are
+       answered with SLVERR, a second swap is ignored, and only ``rst_n``
+       clears the state (section 3.4 promises that register transfers
+       complete). The end of the swap needed ``second`` high while
+       ``clk_q`` held the swap tag, which happens only with divided clocks.
+     - high
+     - The ``clk_q`` edge that changes the bank toggles a flag, and the
+       ``clk_h`` logic ends the pending state when it sees the new level,
+       at any ratio of the two clocks. No other logic that the
+       specification promises in that state reads a ``clk_q`` value
+       through ``second``.
+     - Bench case "swaps on ``scan_clk``" (two swaps, each with its own
+       sync, ``STATUS`` read and a table write after each); fault
+       ``swap_done_on_second`` fails it; the functional swap cases of runs
+       ``tables`` and ``workload`` still pass.

@@ -122,7 +122,9 @@ $(ECO3_ROUND1)/routed.odb: eco/functional_eco.tcl scripts/clock_report.tcl $(FLO
 $(ECO3_ROUND1)/final.odb $(ECO3_ROUND1)/final.def $(ECO3_ROUND1)/final.v &: eco/fill.tcl $(FLOW_COMMON) $(ECO3_ROUND1)/routed.odb
 	$(call eco_fill,$(ECO3_ROUND1),ECO3_FILLER_)
 
-$(ECO3_ROUND1_SIGNOFF)/report.json: $(ECO3_ROUND1)/final.odb $(ECO3_CONFIG)
+# Not on the configuration, whose frozen list names the gates that round 1
+# removes, so that writing the list in does not start round 2 again
+$(ECO3_ROUND1_SIGNOFF)/report.json: $(ECO3_ROUND1)/final.odb
 	$(SIGNOFF) run $(ECO3_CONFIG) -D flow=$(ECO3_ROUND1) --only parasitics,slack --out $(ECO3_ROUND1_SIGNOFF) \
 	    -j $(SIGNOFF_JOBS) 2>&1 | tee $(ECO3_ROUND1)/logs/signoff.log || true
 	jq -e '.checks.parasitics.status == "pass" and (.checks.slack.status | IN("pass", "fail"))' $@
