@@ -368,6 +368,10 @@ if {[dict size $unplaced]} { flow_fail "no place found for [dict keys $unplaced]
 # Domain of each new flop from the 1.2 netlist's clock net, and the mean
 # insertion of that domain's registers
 set root_clock {clk_f_root clk_f aclk_root aclk clk_h clk_h clk_q clk_q}
+
+# In the synthesized netlist clk_h and clk_q are the outputs of the root
+# clock gates, which the difference names as cells
+set root_gate {u_clock_reset.u_gate_h.u_cell clk_h u_clock_reset.u_gate_q.u_cell clk_q}
 proc domain_mean {clock} {
     set sum 0.0
     set count 0
@@ -393,10 +397,15 @@ foreach entry [dict get $diff new_registers] {
     set register [dict get $entry register]
     set inst [dict get $by_register $register]
     set clock_reference [dict get $entry pins CLK]
-    if {[dict get $clock_reference kind] ne "net" || ![dict exists $root_clock [dict get $clock_reference name]]} {
+    set kind [dict get $clock_reference kind]
+    if {$kind eq "net" && [dict exists $root_clock [dict get $clock_reference name]]} {
+        set clock [dict get $root_clock [dict get $clock_reference name]]
+    } elseif {$kind eq "cell" && [dict get $clock_reference pin] eq "GCLK"
+              && [dict exists $root_gate [dict get $clock_reference register]]} {
+        set clock [dict get $root_gate [dict get $clock_reference register]]
+    } else {
         flow_fail "new register $register has clock $clock_reference, which is no root"
     }
-    set clock [dict get $root_clock [dict get $clock_reference name]]
     set mean [domain_mean $clock]
     lassign [centre $inst] fx fy
     set best ""
@@ -450,6 +459,16 @@ close $channel
 # goes on past it, so that no chain ends on a new synchronizer stage and no
 # lockup latch is needed. It takes over the scan input of the element after
 # that flop, whose net may pass repair buffers, and drives that element.
+# A chain takes a new flop only while it stays within 1% of the final mean
+# length, since shift time follows the longest chain.
+proc chain_flops {elements} {
+    llength [lsearch -all -index 0 $elements flop]
+}
+set flops_before 0
+dict for {chain elements} $order { incr flops_before [chain_flops $elements] }
+set chain_cap [expr {int(floor(1.01 * ($flops_before + [dict size $new_domain]) / double([dict size $order])))}]
+say "scan: at most $chain_cap flops in a chain"
+
 foreach name [lsort [dict keys $new_domain]] {
     set inst [$block findInst $name]
     set clock [dict get $new_domain $name]
@@ -457,6 +476,7 @@ foreach name [lsort [dict keys $new_domain]] {
     set best ""
     set best_distance 1e18
     dict for {chain elements} $order {
+        if {[chain_flops $elements] >= $chain_cap} continue
         set count [llength $elements]
         for {set index 0} {$index < $count - 1} {incr index} {
             lassign [lindex $elements $index] kind element_clock element

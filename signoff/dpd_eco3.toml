@@ -77,20 +77,23 @@ min    = 0.090
 figure = "cells_moved"
 max    = 0
 
-# The netlist difference needs 95 cells (86 cone cells and 9 flops), and
-# the hold round after routing may add up to 120 buffers, as in release 1.2
+# The netlist difference needs 795 cells: 86 cone cells of the mends, 700
+# of the cone of ii_low[23] in engine 0 (sign-off's equivalence check leaves
+# that register of release 1.2's layout undecided against the 1.3 netlist,
+# so its cone is copied, as in release 1.2) and 9 flops. The hold round
+# after routing may add up to 120 buffers, as in release 1.2.
 [[goal]]
 figure = "cells_added"
-max    = 215
+max    = 915
 
-# Release 1.2's 8,090.4 um2, plus 7.7 um2 of cone cells, 3.3 um2 of scan
-# flops and 120 BUFx2 of 0.073 um2
+# Release 1.2's 8,090.4 um2, plus 85.7 um2 of cone cells, 3.3 um2 of scan
+# flops and 120 BUFx2 of 0.073 um2, before the swept gates leave
 [[goal]]
 figure = "cell_area_um2"
-max    = 8110.2
+max    = 8188.2
 
-# Nine flops and their counters: at most 1% over release 1.2's 48.74 mW at
-# the workload
+# Nine flops and the copied multiplier cone, which replaces release 1.2's
+# copy of it: at most 1% over release 1.2's 48.74 mW at the workload
 [[goal]]
 figure = "power_mw"
 max    = 49.22
