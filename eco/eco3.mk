@@ -243,3 +243,6 @@ eco3-record: $(ECO3_BUILD)/diff/diff.json
 	    --before-name "Release 1.2" --after-name "Release 1.3" --out $(ECO3_BUILD)/reports/slack_compare.rst
 	python3 scripts/eco_new_paths.py --diff $< --after $(ECO3_SIGNOFF_OUT) --before $(ECO2_SIGNOFF_OUT) \
 	    --out $(ECO3_BUILD)/reports/new_paths.txt
+	cp $(ECO3_BUILD)/reports/slack_compare.rst runs/eco3-slack.rst
+	{ echo "# Written by 'make eco3-record' (scripts/eco_new_paths.py), against $(ECO2_SIGNOFF_OUT)"; \
+	  cat $(ECO3_BUILD)/reports/new_paths.txt; } > runs/eco3-new-paths.txt

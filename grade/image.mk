@@ -11,5 +11,5 @@ GRADE_IMAGE ?= runs/layout_1228.png
 # flow. The script fails when the DEF is missing.
 grade-layout-image:
 	@mkdir -p $(dir $(GRADE_IMAGE))
-	python3 scripts/floorplan_image.py --def $(GRADE_BUILD)/final.def --run "Release 2.0, 1228.8 MHz ($(notdir $(GRADE_BUILD)))" \
+	python3 scripts/floorplan_image.py --def $(GRADE_BUILD)/final.def --run "Release 2.1, 1228.8 MHz ($(notdir $(GRADE_BUILD)))" \
 	    --out $(GRADE_IMAGE)
