@@ -109,23 +109,23 @@ held handshake. The hand-off SDC of each mode holds the exact constraints
 6 Scan
 ======
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold all 6,228
-scan flops. Each flop inverts, so a chain gives back its pattern inverted
-when its length is odd. A shift at 100 MHz takes as many ``scan_clk`` cycles
-as the longest chain has flops, 779 cycles or 7.79 us per load. The table
-below gives each chain.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold all 6,246
+scan flops of releases 1.3 and 2.1 (run eco3-r3). Each flop inverts, so a
+chain gives back its pattern inverted when its length is odd. A shift at
+100 MHz takes as many ``scan_clk`` cycles as the longest chain has flops,
+788 cycles or 7.88 us per load. The table below gives each chain.
 
 =====  =======================  ======  ==================
 Chain  Clock trees              Flops   Lockup latches
 =====  =======================  ======  ==================
 0      ``clk_f``, ``clk_q``     779     1
 1      ``clk_h``                779     0
-2      ``clk_f``                778     0
-3      ``clk_q``, ``aclk``      778     1
-4      ``clk_h``                778     0
+2      ``clk_f``                788     0
+3      ``clk_q``, ``aclk``      783     1
+4      ``clk_h``                779     0
 5      ``clk_h``                779     0
 6      ``clk_h``, ``clk_f``     778     1
-7      ``clk_f``                779     0
+7      ``clk_f``                781     0
 =====  =======================  ======  ==================
 
 ``scan_mode`` must change only while ``clk_f``, ``aclk`` and ``scan_clk`` are
@@ -449,9 +449,9 @@ Liberty and SDC files; its floorplan and pin assignment need no change.
 Release 2.0 runs release 1.2 at a ``clk_f`` of 1228.8 MHz (specification,
 section 9). The layout is release 1.2's, so the floorplan, pin assignment,
 scan chains and power connections of a top that has integrated release 1.2
-stay as they are. ``make grade-views`` writes the grade's views into
-``build/g1228/views/`` (run g1228-r1). What the top level sees changes as
-follows.
+stay as they are. Its views were written by ``make grade-views`` in run
+g1228-r1, and the same target now writes release 2.1's (section 13). What
+the top level sees changes as follows.
 
 =====================  =========================================================
 View                   Release 2.0 against release 1.2
@@ -479,3 +479,67 @@ keeps +12.4 ps of setup, and output hold at the fast corner +29.65 ps. The
 latency of 82 ``clk_f`` cycles and the capture records are unchanged, so
 eight chains align as before. Software sees no change, and ``ID`` reads
 ``0x44504402`` in both releases.
+
+13 Changes for the top in release 1.3 and release 2.1
+=====================================================
+
+Release 1.3 is a functional ECO on release 1.2's final database (run
+eco3-r3). It adds 802 cells, nine of them flops, removes 264 cells that
+drove nothing and moves no release 1.2 cell. Release 2.1 is release 1.3's
+layout at a ``clk_f`` of 1228.8 MHz under the constraints of release 2.0
+(specification, section 9, run g1228-r2). The pins, the LEF and the
+outline, the latency of 82 ``clk_f`` cycles, the register map and ``ID``
+(``0x44504402``) are those of releases 1.2 and 2.0. ``make eco3-views``
+writes release 1.3's views into ``build/eco3/views/``, and ``make
+grade-views`` writes release 2.1's into ``build/g1228/views/`` in place of
+release 2.0's.
+
+The top can see two changes at the ports:
+
+* ``dout`` carries the results between two re-phase blanks that do not
+  overlap (specification, section 4).
+* ``STATUS.SWAP_PENDING`` ends after its swap in the scan capture state as
+  well (``scan_mode`` at 1, ``scan_en`` at 0). In the functional mode it
+  ends one ``clk_h`` cycle (two ``clk_f`` cycles) later than in release 1.2.
+
+The nine new flops are stitched into chains 2, 3, 4 and 7 (section 6), so
+scan patterns made for release 1.2 must be generated again. The views change
+as the following table gives.
+
+=====================  =========================================================
+View                   Releases 1.3 and 2.1 against releases 1.2 and 2.0
+=====================  =========================================================
+LEF and pins           the same outline, pins and pin order, which sign-off's
+                       frozen check holds (eco3-r3)
+GDS, netlist, SPEF     795 cells of the logic round and 7 hold buffers more,
+                       264 cells fewer
+Hand-off SDC           the same files (func one file, shift one a corner).
+                       The check finds every port group within 0.05 ps of
+                       sign-off at both rates (``make eco3-handoff-sdc-check``
+                       and ``make grade-handoff-sdc-check``, limit 0.5 ps)
+Liberty check          every judged port within 4.79 ps of flat timing at
+                       both rates (limit 5 ps), output hold not judged
+Clock insertion        means at SS of 363.5 ps (``clk_f``), 432.7 ps
+                       (``clk_h``), 425.9 ps (``clk_q``) and 442.3 ps
+                       (``aclk``), within 2.2 ps of release 1.2's (clock
+                       reports of eco3-r3 and eco2-r2)
+Power                  48.85 mW at the workload in release 1.3 (48.74 mW,
+                       eco3-r3) and 54.21 mW in release 2.1 (54.08 mW,
+                       g1228-r2). The static drop stays 1.01% and 1.13%
+=====================  =========================================================
+
+The port timing that the top inherits is given below, setup at the slow
+corner and hold at the fast corner. Output hold is +29.81 ps in release 1.3
+(eco3-r3).
+
+======================  ===========================  ===========================
+Figure                  Release 1.3, 1105.92 MHz     Release 2.1, 1228.8 MHz
+                        (eco3-r3)                    (g1228-r2)
+======================  ===========================  ===========================
+Output setup            +100.1 ps at ``dout[30]``    +12.2 ps at ``dout[30]``
+Hold, both modes        +12.0 ps                     +12.0 ps
+======================  ===========================  ===========================
+
+A top that has integrated release 1.2 or 2.0 takes the netlist, SPEF,
+Liberty and SDC files of release 1.3 or 2.1. Its floorplan, pin assignment
+and clock tree balancing need no change.

@@ -225,15 +225,15 @@ A write of 1 to bit 8 clears ``SATURATED`` exactly as a write of 1 to bit 3
 clears ``REPHASED``; a write of 0 leaves it. Other bits of ``STATUS`` are
 unchanged by release 1.2.
 
-7 Release 2.0
+7 Release 2.1
 =============
 
-Release 2.0 is release 1.2 at a ``clk_f`` of 1228.8 MHz, with the same
-ports, pins and LEF. For the integrator only the clock frequencies change,
-as the following table gives.
+Release 2.1 is release 1.3 at a ``clk_f`` of 1228.8 MHz, with the same
+ports, pins and LEF, as release 2.0 was release 1.2. For the integrator only
+the clock frequencies change, as the following table gives.
 
 ============  ===============  ===============
-Clock         Release 1.2      Release 2.0
+Clock         Release 1.3      Release 2.1
 ============  ===============  ===============
 ``clk_f``     1105.92 MHz      1228.8 MHz
 ``clk_h``     552.96 MHz       614.4 MHz
@@ -247,10 +247,10 @@ are valid 320 ps after ``clk_f`` and held 40 ps, ``dout`` and ``sync_out``
 have an output delay of 450 ps and a hold of 20 ps, and the AXI ports have
 810 ps on ``aclk``. They count from the reference that section 9.3 of the
 specification gives. The east side thus keeps 339 ps of the 814 ps
-``clk_f`` period, against 427 ps of 904 ps in release 1.2.
+``clk_f`` period, against 427 ps of 904 ps in release 1.3.
 
 The register map, the transfers and the request ordering are those of
-release 1.2, so the grade is not visible to software. ``ID`` reads
+release 1.3, so the grade is not visible to software. ``ID`` reads
 ``0x44504402`` and ``LATENCY`` reads 82. The bounds of sections 2 to 6 are
 given in cycles of the clock that they name and hold unchanged in those
 cycles.

@@ -304,11 +304,15 @@ at the ``clk_f`` rate. It is not one of the two timed modes.
 
 Every flip-flop outside the reset synchronizers is a scan flop (SDFHx1, which
 has an inverting output, so each chain inverts once per flop). The flops are
-stitched after global placement into eight chains of equal length, 778 or
-779 of the 6,228 flops each, because shift time follows the longest chain.
-The clock domains are laid end to end, ``clk_h`` (2,890 flops), ``clk_f``
-(2,550), ``clk_q`` (474) and ``aclk`` (314), each running back against the one
-before in x, and the sequence is cut into the eight chains. A chain that
+stitched after global placement into eight chains of nearly equal length,
+because shift time follows the longest chain. The longest chain must stay
+within 1% of the mean length. The clock domains are laid end to end,
+``clk_h``, ``clk_f``, ``clk_q`` and ``aclk``, each running back against the
+one before in x, and the sequence is cut into the eight chains. An ECO
+stitches each new flop into the nearest chain of its own clock tree, within
+the same limit. Release 1.3 holds 6,246 scan flops (``clk_h`` 2,891,
+``clk_f`` 2,562, ``clk_q`` 475, ``aclk`` 318) in chains of 778 to 788 flops,
+the longest 0.93% over the mean (run eco3-r3). A chain that
 passes from one clock tree to the next does so through a lockup latch
 (DLLx1), clocked by the launching tree and open while that clock is low, so
 that the next tree captures a bit that left half a ``scan_clk`` cycle before.
@@ -635,18 +639,18 @@ registers.
 can tell the release that has ``SATURATED`` apart from releases 1.0 and 1.1
 (``0x44504401``).
 
-9 Release 2.0: 1228.8 MHz grade
+9 Release 2.1: 1228.8 MHz grade
 ===============================
 
 9.1 Design
 ----------
 
-Release 2.0 is a speed grade of release 1.2. It runs release 1.2's function
-at a ``clk_f`` of 1228.8 MHz, with the same registers (``ID`` reads
-``0x44504402``), the same latency (``L`` = 82), the same ports, pins and
-LEF, and release 1.2's layout unchanged. Sections 1 to 8 apply to it except
-for the clocks, margins and powers that this section gives. The grade is not
-visible to software.
+Release 2.1 is a speed grade of release 1.3, as release 2.0 was of
+release 1.2. It runs release 1.3's function at a ``clk_f`` of 1228.8 MHz,
+with the same registers (``ID`` reads ``0x44504402``), the same latency
+(``L`` = 82), the same ports, pins and LEF, and release 1.3's layout
+unchanged. Sections 1 to 8 apply to it except for the clocks, margins and
+powers that this section gives. The grade is not visible to software.
 
 9.2 Clocks
 ----------
@@ -671,7 +675,7 @@ is never less than 3%. For ``clk_f``, ``clk_h`` and ``clk_q`` 3% is
 24.414, 48.828 and 97.656 ps. ``aclk`` keeps release 1.0's clock and its
 uncertainty of 54 ps, which is 2.99% of its period (3% would round up to
 54.3 ps). It is the one figure under 3%. The setup window lost is the
-shortening of the period less that of the uncertainty, against release 1.2
+shortening of the period less that of the uncertainty, against release 1.3
 (for ``clk_f`` 90.4 ps less 2.5 ps).
 
 ``aclk`` is no longer half of ``clk_f``, so a figure that the earlier
@@ -691,7 +695,7 @@ the port and the port register, less the setup uncertainty.
 
 ========================  =======  =====================  ================  ================
 Ports                     Clock    Budget max / min       Left in the       Left in releases
-                                                          block (ps)        1.0 to 1.2 (ps)
+                                                          block (ps)        1.0 to 1.3 (ps)
 ========================  =======  =====================  ================  ================
 ``din``, ``sync_in``      clk_f    valid 320 ps after     469               557
                                    the edge, held 40 ps
@@ -704,14 +708,17 @@ Ports                     Clock    Budget max / min       Left in the       Left
 Every budget counts from the mean clock arrival at the registers of its
 clock, with the late derate applied, as sign-off takes it. Sign-off sets the
 budgets against the register clock pin whose late arrival is nearest the
-mean late arrival of the clock's registers. On release 1.2's layout at the
-slow corner that mean is 388.8 ps and the reference is the clock pin of
-``u_nco_up.freq_middle[7]`` at 389.1 ps (release 1.0's mean was 388.3 ps).
+mean late arrival of the clock's registers. On release 1.3's layout at the
+slow corner (run g1228-r2) the reference is the clock pin of
+``u_mix_up.upper_sum_row[0][31]`` at 389.5 ps late arrival, where the clock
+report's mean is 363.5 ps.
 
-The clock report gives a mean of 362.9 ps for the same registers. It is the
-midpoint of their early and late arrivals (337.0 and 388.8 ps), so the two
-figures differ by half the spread between early and late arrival, 25.9 ps
-at the slow corner. The following table relates them.
+The clock report's mean is the midpoint of the registers' early and late
+arrivals, so the two figures differ by half the spread between early and
+late arrival. Release 1.3 keeps release 1.2's clock trees, and the following
+table relates the figures on release 1.2's layout (run g1228-r1), where that
+half spread is 25.9 ps at the slow corner and the reference was the clock
+pin of ``u_nco_up.freq_middle[7]``.
 
 ==========================================  ===========  ===========
 Figure, ``clk_f`` registers, slow corner    Early (ps)   Late (ps)
@@ -724,11 +731,12 @@ Sign-off's reference pin                    336.7        389.1
 
 The east side therefore keeps 813.802 - 450 - 24.5 = 339 ps from the
 reference for the ``dout`` register's clock-to-output and wire, against
-904.224 - 450 - 27 = 427 ps in release 1.0. The ``dout`` registers' clocks
-arrive up to 28.8 ps after the reference, and each loses that difference
-from this budget. Counted from the clock report's mean instead, the budget
-would be 26.2 ps shorter, which is why the reference is stated with the
-budgets.
+904.224 - 450 - 27 = 427 ps in release 1.0. Each ``dout`` register loses
+from this budget the time by which its clock arrives after the reference.
+In run g1228-r2 the clock of ``dout[30]``, the worst output path, arrives
+29.0 ps after it (418.5 ps). Counted from the clock report's mean instead,
+the budget would be 26.0 ps shorter (389.5 - 363.5 ps), which is why the
+reference is stated with the budgets.
 
 9.4 Clock trees and implementation
 ----------------------------------
@@ -755,17 +763,21 @@ clock, so the figures of section 6.3 are taken at 1228.8 / 1105.92 (1.1111)
 of their value and rounded up to 10 uW, as the following table gives.
 
 =======================  =====  ===============  ===============
-Macro                    Count  Release 1.2      Release 2.0
+Macro                    Count  Release 1.3      Release 2.1
 =======================  =====  ===============  ===============
 ``fakeram_256x64``       6      2.5 mW           2.78 mW
 ``fakeregfile_64x64``    1      3.0 mW           3.34 mW
 All RAMs                        18.0 mW          20.02 mW
 =======================  =====  ===============  ===============
 
+On the workload release 2.1 draws 54.21 mW at the typical corner, and the
+worst static drop is 1.13% (VSS 7.89 mV), both from run g1228-r2. The RAMs'
+share of both is an estimate.
+
 9.6 Latency and throughput
 --------------------------
 
-The latency is exactly 82 ``clk_f`` cycles, as in release 1.2, and is the
+The latency is exactly 82 ``clk_f`` cycles, as in release 1.3, and is the
 same after every reset and sync. No pipeline stage is added, and ``K`` and
 ``B`` keep their values of section 4. The block takes and gives one sample
 per ``clk_f`` cycle, 1228.8 MSPS.
@@ -799,11 +811,13 @@ Its run at 812 ps is kept as a target of its own
 
 Setup and hold must be met in func and shift at SS and FF with 5% on-chip
 variation. Hold slack must be at least +10 ps in both modes at FF, as in
-releases 1.1 and 1.2.
+releases 1.1 to 1.3. Run g1228-r2 leaves +12.19 ps of setup at ``dout[30]``
+and +38.71 ps on the worst register path at SS, and +12.01 ps of hold in
+both modes at FF.
 
 9.8 Outline
 -----------
 
-The outline and LEF are release 1.2's. The die is 212.76 x 106.38 um
-(22,633 um2) around the core of section 6.1, under the limit of
-22,900 um2.
+The outline and LEF are release 1.3's, which keeps release 1.2's outline
+and pins. The die is 212.76 x 106.38 um (22,633 um2) around the core of
+section 6.1, under the limit of 22,900 um2.

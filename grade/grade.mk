@@ -73,7 +73,7 @@ grade-bench-saturation-812: $(GRADE_DESIGN)
 	    -j $(SIGNOFF_JOBS) > $(GRADE_812)/signoff.log 2>&1 || true
 	cat $(GRADE_812)/signoff.log
 	grep -q "^FAIL  bench        16 of 17 items passed" $(GRADE_812)/signoff.log
-	grep -q "fail run/test=saturation: BENCH FAIL set and clear pairs did not span the setting" $(GRADE_812)/signoff.log
+	grep -q "fail run/test=saturation: BENCH FAIL saturation: set and clear pairs did not span the setting" $(GRADE_812)/signoff.log
 
 # ============================================================================
 # Views, sign-off and own checks of the grade

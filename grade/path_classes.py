@@ -120,7 +120,7 @@ def read_signoff(path, side):
 # Shrink of a class
 # ============================================================================
 
-# Slack that a release 1.2 path loses at the grade, in ps
+# Slack that a release 1.3 path loses at the grade, in ps
 def shrink(row, where):
     window, launch, capture = row["window"], row["launch"], row["capture"]
     if row["constraint"] == "max_delay":
@@ -157,7 +157,7 @@ def main():
     parser.add_argument("--database", required=True)
     parser.add_argument("--parasitics", required=True)
     parser.add_argument("--classes", required=True, type=pathlib.Path, help="folder of the four session tables")
-    parser.add_argument("--release-signoff", required=True, type=pathlib.Path, help="release 1.2's timing/func")
+    parser.add_argument("--release-signoff", required=True, type=pathlib.Path, help="release 1.3's timing/func")
     parser.add_argument("--grade-signoff", required=True, type=pathlib.Path, help="the grade's timing/func")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     arguments = parser.parse_args()
@@ -221,7 +221,7 @@ def build_table(arguments):
         keys += [(name, kind) for kind in found or ["functional"]]
 
     lines = [
-        f"Path classes at 1105.92 MHz (release 1.2) and 1228.8 MHz (grade), written by grade/path_classes.py "
+        f"Path classes at 1105.92 MHz (release 1.3) and 1228.8 MHz (grade), written by grade/path_classes.py "
         f"(make grade-path-classes)",
         f"Run {arguments.run}: database {arguments.database}, parasitics {arguments.parasitics}, "
         f"sessions of grade/path_classes.tcl; func mode, setup at SS and hold at FF, slack in ps",

@@ -2,9 +2,9 @@
 .. eco3.rst : release 1.3, the functional ECO on the release 1.2 database
 .. ----------------------------------------------------------------------------
 
-======================================================================
+=======================================================================
 eco3-r1 to eco3-r3: blank window and swap end on the release 1.2 layout
-======================================================================
+=======================================================================
 
 1 Change and method
 ===================

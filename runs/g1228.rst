@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. g1228.rst : release 2.0, release 1.2's layout at 1228.8 MHz
+.. g1228.rst : releases 2.0 and 2.1, the 1228.8 MHz grade
 .. ----------------------------------------------------------------------------
 
-==========================================================
-g1228-r0 and g1228-r1: release 1.2's layout at 1228.8 MHz
-==========================================================
+=======================================================================
+g1228-r0 to g1228-r2: the layouts of releases 1.2 and 1.3 at 1228.8 MHz
+=======================================================================
 
 1 Grade and method
 ==================
@@ -102,7 +102,10 @@ a rate and corner, and gives each class its worst functional path, with
 scan-only paths apart (``runs/g1228-path-classes.txt``; the worst paths
 stage by stage in ``runs/g1228-paths.txt``). Every class moved by its own
 window within 0.1 ps of the estimate, and none went below zero. Some of its
-rows follow (slack in ps, setup at SS).
+rows for release 1.2's layout follow (slack in ps, setup at SS). Both files
+now hold the table of release 1.3's layout (section 6), where the same
+holds: every class within 0.1 ps of its estimate, none below zero, and the
+output class at +12.2 ps.
 
 =========================  ==========  =========  =======  ========  ======
 Class                      Kind        1105.92    Shrink   Estimate  1228.8
@@ -271,11 +274,120 @@ checks-2.0   2.4 min   the grade's LEF, hand-off SDC and Liberty checks
 The grade step's side lane (22 min) outlasted the grade's sign-off run
 (15 min), so the lane, not the sign-off run, set that step's time.
 
-6 Not done and open
+6 g1228-r2: release 1.3's layout (release 2.1)
+==============================================
+
+Release 2.1 is release 1.3 at the grade's clock. ``make grade`` now writes
+the grade's design description from release 1.3's patched copy and copies
+release 1.3's database, netlist, DEF, GDS and scan chain reports from
+``build/eco3`` into ``build/g1228``, and ``signoff/dpd_1228.toml`` names
+that copy and ``build/eco3`` as its start. The constraints, limits and the
+rest of the configuration are release 2.0's. The run used commit c0a0667
+with the uncommitted frozen list of release 1.3. Release 1.3's layout met
+the grade without a change.
+
+6.1 Sign-off
+------------
+
+``make grade-signoff-run SIGNOFF_RECORD=--record`` ran every check on the
+grade's folder (``runs/signoff-g1228-r2.txt``) and rewrote the ``dpd_1228``
+rows of ``runs/signoff.csv``. Some of its lines follow::
+
+    PASS  slack        42 of 42 items passed, 122 s
+    PASS  bench        17 of 17 items passed, 284 s
+    PASS  power        4 of 4 items passed, 426 s
+    PASS  ir           2 of 2 items passed, 545 s
+    PASS  mutants      2 of 2 items passed, 603 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS dpd_1228: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bench ran at 812 ps and measured 1231.5 MSPS, with 82 cycles of latency
+in every run, and the saturation run passed at 814 ps. The mutant check
+caught 28 of 30 (20 of 20 in control). The survivors are mutants 4 and 5
+of release 2.0. ``make formal`` proves mutant 4 as before, and
+``make formal-1.3`` proves mutant 5 on release 1.3's copy.
+
+``signoff run signoff/dpd_1228.toml --release`` on the same folder then
+ended in **SIGNOFF PASS**, 29 passed, with ``signoff/pending`` empty and its
+record check finding all 22 figures within their tolerance of the rows that
+the first run wrote (``runs/signoff-g1228-r2-release.txt``)::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dpd_1228: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst output path is still ``dout[30]``. Its clock arrives at 418.5 ps,
+and sign-off's reference for the ``clk_f`` budgets at SS is now the clock
+pin of ``u_mix_up.upper_sum_row[0][31]`` at 389.5 ps (389.1 ps at
+``u_nco_up.freq_middle[7]`` in g1228-r1). The end of the path in sign-off's
+setup report at SS::
+
+                        0.0166    0.0002    0.4185 ^ u_output_stage.dout[30]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                        0.0674    0.0018    0.7166 ^ dout[30] (out)
+                        0.0188    0.0006    1.2033 ^ u_mix_up.upper_sum_row[0][31]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 -0.4500    0.7288   output external delay
+                                            0.0122   slack (MET)
+
+The figures against release 2.0 are given below.
+
+=================================  ===============  ===============
+Figure                             g1228-r1         g1228-r2
+                                   (release 2.0)    (release 2.1)
+=================================  ===============  ===============
+Setup at ``dout[30]``, func, SS    +12.42 ps        +12.19 ps
+Worst register path, func, SS      +38.71 ps        +38.71 ps
+Hold, both modes, FF               +12.01 ps        +12.01 ps
+Power at the workload              54.08 mW         54.21 mW
+Static IR drop                     1.13%            1.13% (VSS 7.89 mV)
+=================================  ===============  ===============
+
+The output setup moved by 0.23 ps, as release 1.3's own did at 1105.92 MHz
+(+100.35 to +100.11 ps, ``runs/eco3.rst``). The power rose by 0.13 mW,
+against 0.11 mW at 1105.92 MHz in eco3-r3. The die stays 22,633 um2.
+
+6.2 Own checks of the grade
+---------------------------
+
+The own checks ran on the grade's copy of release 1.3's database. All 20
+targets passed, so each check passed and failed on its bad input. The
+following table gives them.
+
+==============================  ==============================================
+Target                          Result
+==============================  ==============================================
+``grade-flow-check``            2:1 core and die, RAMs and pins in place, 8
+                                chains with all 6,246 scan flops, longest
+                                788, 0.93% over the mean of 780.8
+``grade-clock-report``          equal to release 1.3's report at both
+                                corners, but for the lines of the new flops,
+                                which the grade's report does not list
+``grade-vt-check``              SLVT 4.2% of 61,907 cells
+``grade-scan-flush``            all eight chains in release 1.3's stitch
+                                order
+``grade-handoff-sdc-check``     every port group within 0.05 ps of sign-off
+``grade-liberty-check``         every judged port within 4.79 ps of flat
+                                timing, output hold not judged
+``grade-lef-check``             outline, 205 pins, pin order and 11
+                                obstruction shapes equal to release 1.3's
+``grade-limits-diff``           nine figures changed, 48 equal
+``grade-xprop``                 no control output unknown after reset, at
+                                812 ps
+``grade-latency-sim``           82 cycles on the final netlist at 812 ps,
+                                syncs 13, 46 and 303 cycles after ``rst_n``
+                                (divider stretched by 3, 0 and 1 cycles)
+==============================  ==============================================
+
+``make grade-views`` wrote release 2.1's views into ``build/g1228/views/``
+in place of release 2.0's, and the LEF, hand-off SDC and Liberty checks
+above ran on them.
+
+7 Not done and open
 ===================
 
-- The saturation run at 812 ps fails its pairing (section 2.1).
-- The output ports keep +12.4 ps at the slow corner, the least of any
-  class.
+- The saturation run at 812 ps still fails its pairing (section 2.1,
+  ``make grade-bench-saturation-812``).
+- The output ports keep +12.2 ps at the slow corner in release 2.1, the
+  least of any class.
 - The latency simulation does not reach the divider's third stretch count
   in its target (section 3).
+- No whole ``make release`` from an empty build folder was run for release
+  2.1. The last is release-r6 (section 5), of release 2.0.

@@ -348,3 +348,60 @@ run that decided something is kept beside this table.
      - 61,369
      - not counted
      - g1228.rst, signoff-release-r6.txt, release-r6-times.tsv
+   * - eco3-r1
+     - f359334 (release 1.3 ECO), from release 1.2 rebuilt by make in this
+       checkout
+     - functional ECO round 1, stopped: the netlist difference names the
+       clock of ``swap_flag`` as the output of the ``clk_q`` root gate,
+       which the script took for no root
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+     - eco3.rst
+   * - eco3-r2
+     - f359334 (release 1.3 ECO), from release 1.2 rebuilt by make in this
+       checkout
+     - functional ECO round 1, stopped: all seven ``running_count`` flops
+       went into chain 2, 789 flops, 1.06% over the mean
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+     - eco3.rst
+   * - eco3-r3
+     - c0a0667 (root-gate clocks, chain cap), from release 1.2 rebuilt by
+       make in this checkout
+     - round 1 (795 cells added, 264 removed, none moved) and hold round 2
+       (7 buffers), 0 router violations; whole sign-off with ``--record``:
+       SIGNOFF PASS, 30 passed; then ``--release``: SIGNOFF PASS, 31
+       passed; the twelve own-check targets of 1.3 pass
+     - +100.11 (sign-off)
+     - 0
+     - +12.01 (both modes, FF)
+     - 0
+     - 0
+     - 61,907
+     - not counted
+     - eco3.rst, signoff-eco3-r3.txt, signoff-eco3-release.txt
+   * - g1228-r2
+     - c0a0667 and the uncommitted frozen list, on a copy of release 1.3's
+       database (eco3-r3) in ``build/g1228``
+     - sign-off of release 1.3's layout at 1228.8 MHz under
+       ``signoff/dpd_1228.toml``: whole sign-off with ``--record``: SIGNOFF
+       PASS, 28 passed; then ``--release``: SIGNOFF PASS, 29 passed, with
+       nothing pending; the 20 own-check targets of the grade pass
+     - +12.19 (sign-off, at 813.802 ps)
+     - 0
+     - +12.01 (both modes, FF)
+     - 0
+     - 0
+     - 61,907
+     - not counted
+     - g1228.rst, signoff-g1228-r2.txt, signoff-g1228-r2-release.txt

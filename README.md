@@ -2,7 +2,7 @@
 
 `dpd` is the digital predistortion actuator of one transmit chain. It takes
 one complex 16-bit sample per `clk_f` cycle (1105.92 MHz, or 1228.8 MHz in
-the grade of release 2.0) from crest-factor reduction, computes a correction
+the grade of release 2.1) from crest-factor reduction, computes a correction
 at a quarter of the sample rate from four basis branches (two engines, each
 with an aligned and a lagging gain table in an active and a shadow RAM bank),
 interpolates it back to full rate, up-mixes it to the carrier offset and adds
@@ -11,66 +11,240 @@ ASAP7 with seven RAM macros, synchronous full, half and quarter-rate clocks
 made by root clock gates, an AXI4-Lite register interface on `aclk` and eight
 scan chains.
 
-![Floorplan of release 2.0 (run g1228-r1, the layout of release 1.2): RAMs, cells by unit and pins by interface, drawn by scripts/floorplan_image.py](runs/layout_1228.png)
+![Floorplan of release 2.1 (run g1228-r2, the layout of release 1.3): RAMs, cells by unit and pins by interface, drawn by scripts/floorplan_image.py](runs/layout_1228.png)
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit afc98de, the commit of its release rebuild; later
-commits change only records and documents. It is the 1228.8 MHz grade of
-release 1.2: the same function (`ID`
+Release 2.1 is the 1228.8 MHz grade of release 1.3 and the released part of
+the grade, in place of release 2.0. Its release commit is RELEASE_COMMIT,
+the commit that adds its release notes. It has release 1.3's function (`ID`
 `0x44504402`), pins, LEF and latency (82 `clk_f` cycles), with `clk_f` at
 1228.8 MHz, `clk_h` at 614.4 MHz and `clk_q` at 307.2 MHz (specification,
-section 9; interface specification, section 7). Release 1.2's final layout
-met every check at the grade without a change, so the grade is that layout
-under its own constraints (`constraints/func_1228.sdc`,
-`constraints/shift_1228.sdc`), limits (`signoff/dpd_1228.limits.toml`: the
-specification's limits with the three datapath clocks, the two RAM powers
-and the throughput goal of the grade) and sign-off configuration
-(`signoff/dpd_1228.toml`). `make grade` copies release 1.2's database into
-`build/g1228/`. Release 1.2 stays the released part at 1105.92 MHz. Figures
-from run g1228-r1, the whole sign-off run of the grade (`runs/g1228.rst`),
-unless a row names another run:
+section 9; interface specification, section 7). The grade's constraints
+(`constraints/func_1228.sdc`, `constraints/shift_1228.sdc`), limits
+(`signoff/dpd_1228.limits.toml`: the specification's limits with the three
+datapath clocks, the two RAM powers and the throughput goal of the grade)
+and sign-off configuration (`signoff/dpd_1228.toml`) are release 2.0's,
+applied to release 1.3's layout. The configuration now names the 1.3 copy
+and `build/eco3/` as its start. Release 1.3's layout met the grade without a
+change, so `make grade` copies release 1.3's database into `build/g1228/`.
+Figures come from run g1228-r2, the whole sign-off run of the grade on
+release 1.3's database (ECO run eco3-r3, ECO scripts of commit c0a0667),
+unless a row names another run.
 
 - Sign-off: `signoff run signoff/dpd_1228.toml --record`: **SIGNOFF PASS**,
-  which wrote the `dpd_1228` rows of `runs/signoff.csv`; `--release` on the
-  same database: **SIGNOFF PASS**, `signoff/pending` empty
-  (`runs/signoff-g1228-r1.txt`, `runs/signoff-g1228-release.txt`).
-- The first attempt, sign-off of release 1.2's database under the grade
-  (run g1228-r0), passed every timing check. Each path class moved by its
-  own window (87.9 ps for `clk_f`, 175.7 ps for `clk_h`, 351.4 ps for
-  `clk_q`) within 0.1 ps of its estimate, and none went below zero
-  (`make grade-path-classes`, `runs/g1228-path-classes.txt`).
-- Rebuild: `make release NUM_CORES=8 SIGNOFF_JOBS=8` now rebuilds releases
-  1.0, 1.1 and 1.2 and the grade. Run release-r6, one such run from an
-  empty build folder in a fresh clone of afc98de, took 3 h 24 min on 15
-  cores and passed 73 of 73 targets: SIGNOFF PASS under the release bars
-  for all four releases with lock and record passed, the sign-off figures
-  of each equal to its recorded rows, every slack item of the four runs
-  equal to the earlier runs', and the grade's database, netlist and views
-  equal to g1228-r1's (`runs/g1228.rst`, section 5;
-  `runs/signoff-release-r6.txt`, `runs/release-r6-times.tsv`).
-- The bench runs at 812 ps (1231.5 MSPS), since its half period is a whole
-  number of picoseconds and 814 ps measures only 1228.5 MSPS. Its
+  28 checks passed, with frozen, antenna, rebuilt, levels, faults and record
+  not applicable. It rewrote the `dpd_1228` rows of `runs/signoff.csv`
+  (`runs/signoff-g1228-r2.txt`).
+  `--release` on the same database: **SIGNOFF PASS**, 29 checks passed,
+  with frozen, antenna, rebuilt, levels and faults not applicable and the
+  record compared (22 of 22 items).
+- Own checks on the grade's database: all ten pass and each fails on its bad
+  input (twenty `grade-` targets), among them the netlist latency and the
+  four-state check of the 1.3 copy at the grade's bench clock and the LEF
+  check against release 1.3's LEF.
+- Path classes at both rates on release 1.3's layout (`make
+  grade-path-classes`, `runs/g1228-path-classes.txt`): every class moved
+  by its own window within 0.1 ps of its estimate and none went below
+  zero; the output class is the least, at +12.2 ps.
+- Bench clock: the bench runs at 812 ps (1231.5 MSPS), since its half period
+  is a whole number of picoseconds and 814 ps measures only 1228.5 MSPS. Its
   saturation run alone runs at 814 ps, because at 812 ps its set-and-clear
   pairing finds no read and clear placed alike and the run stops on that
   precondition (specification, section 9.6). That run at 812 ps is a listed
-  miss, reproduced by `make grade-bench-saturation-812`.
+  miss, reproduced by `make grade-bench-saturation-812` in `make ci`.
+- Rebuild: none. No whole `make release` from an empty build folder was run
+  on the release commit of releases 1.3 and 2.1. The last is release-r6 of
+  afc98de, release 2.0. Release 1.3's ECO ran in a build of releases 1.0 to
+  1.2 remade by make at eight threads in this checkout, from the same inputs
+  as release-r6, and that build was not compared with release-r6's databases
+  bit for bit.
 
-| Target | Required | Release 2.0 | Run |
+| Target | Required | Release 2.1 | Run |
 |---|---|---|---|
-| Throughput | 1228.8 MSPS | 1231.5 MSPS at the bench's 812 ps | sign-off bench, `+test=workload` |
-| Latency | exactly 82 clk_f cycles, after every reset and sync | 82 in every run; 82 on the final netlist at syncs 13, 46 and 303 cycles after `rst_n` | sign-off bench and goals; `grade-latency-sim` |
-| Setup | slack >= 0, both modes, SS/TT/FF | +12.42 ps (func, SS, `dout[30]`); worst register path +38.71 ps; +801 ps (shift, SS) | sign-off |
-| Hold | at least +10 ps, both modes, FF | +12.01 ps (func and shift, FF) | sign-off |
-| Port budgets | din 320/40 ps, dout 450/-20 ps, AXI 810 ps, from sign-off's reference | met; reference `u_nco_up.freq_middle[7]`, late arrival 389.1 ps at SS against the clock report's mean of 362.9 ps | sign-off; `grade-handoff-sdc-check` (within 0.13 ps) |
-| Insertion delay | 350 / 420 / 420 ps within 20 ps at SS | 362.9, 431.4, 423.7 ps | `grade-clock-report` |
-| Skew | 80 ps within a domain and at every crossing pair, both corners | spread at most 65.1 ps at SS and 39.1 ps at FF; functional crossings (f/h, f/q, h/q) 70.8 / 31.1 / 35.9 ps at SS, 41.1 / 13.9 / 23.3 ps at FF | `grade-clock-report` |
-| SLVT share | at most 28% of cells | 4.2% | `grade-vt-check` |
-| Routing | M1 to M7, clean | as release 1.2: 0 router violations, DRC and LVS clean | sign-off |
-| Static IR drop | 2% per rail, RAMs at 2.78 and 3.34 mW | 1.13% (7.9 mV) at 54.08 mW (RAMs 27.64 mW, est.) | sign-off |
-| Outline and LEF | release 1.2's; die at most 22,900 um2 | equal to release 1.2's; 22,633 um2 | `grade-lef-check`; sign-off |
-| Limits | the locked limits but for the grade's figures | nine figures changed, 48 equal | `grade-limits-diff` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equal by `make formal` | sign-off mutants |
+| Throughput | 1228.8 MSPS | 1231.5 MSPS at the bench's 812 ps | g1228-r2, sign-off bench, `+test=workload` |
+| Latency | exactly 82 clk_f cycles, after every reset and sync | 82 in every run (goals 82 to 82); 82 on the final netlist at three reset-to-sync timings | g1228-r2, sign-off bench and goals; `grade-latency-sim` |
+| Setup | slack >= 0, both modes, SS/TT/FF | +12.19 ps (func, SS, `dout[30]`; release 2.0 +12.42 ps); worst register path +38.71 ps | g1228-r2, sign-off |
+| Hold | at least +10 ps, both modes, FF | +12.01 ps (func and shift, FF) | g1228-r2, sign-off |
+| Port budgets | din 320/40 ps, dout 450/-20 ps, AXI 810 ps, from sign-off's reference | met; hand-off SDCs give sign-off's port slacks within the check's 0.5 ps | g1228-r2, sign-off; `grade-handoff-sdc-check` |
+| Insertion delay | 350 / 420 / 420 ps within 20 ps at SS | 363.5, 432.7, 425.9 ps (`aclk` 442.3 ps) | `grade-clock-report`, equal to `eco3-clock-report` (the same database) |
+| Skew | 80 ps within a domain and at every crossing pair, both corners | spread at most 65.3 ps at SS; functional crossings (f/h, f/q, h/q) 71.2 / 35.9 / 34.2 ps at SS, 41.3 / 18.5 / 22.2 ps at FF | `grade-clock-report`, equal to `eco3-clock-report` |
+| SLVT share | at most 28% of cells | 4.2% of 61,907 | `eco3-vt-check` of eco3-r3; `grade-vt-check` passes |
+| Scan | eight chains, longest within 1% of the mean | 6,246 flops, longest 788, 0.93% over the mean | `eco3-flow-check` of eco3-r3; `grade-flow-check`, `grade-scan-flush` pass |
+| Routing | M1 to M7, clean | release 1.3's: 0 router violations, DRC and LVS clean | eco3-r3 and g1228-r2, sign-off |
+| Static IR drop | 2% per rail, RAMs at 2.78 and 3.34 mW | 1.13% (VSS 7.89 mV, VDD 1.06%) at 54.21 mW (est.); release 2.0 54.08 mW | g1228-r2, sign-off |
+| Outline and LEF | release 1.3's; die at most 22,900 um2 | equal to release 1.3's; 22,633 um2 | `grade-lef-check`; g1228-r2, sign-off |
+| Limits | the locked limits but for the grade's figures | release 2.0's, held to the locked file | `grade-limits-diff` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; survivor 4 proved equal by `make formal`, survivor 5 by `make formal-1.3` | g1228-r2, sign-off mutants |
+
+Closed in release 2.1: every sign-off check at the grade on release 1.3's
+layout, every own check of the grade with its bad input, and rows H1 and H2
+of the plan review at the grade's bench clock, since the grade's bench runs
+the 1.3 copy.
+
+Open in release 2.1, besides release 1.3's list below:
+
+- The release rebuild from an empty folder, which was not run (Rebuild,
+  above).
+- The output ports keep +12.19 ps of setup at SS, the least of any class,
+  counted from sign-off's reference (specification, section 9.3).
+- The saturation run at 812 ps and the latency simulation without delays
+  stay open as in release 2.0's list below.
+
+## Release 1.3
+
+Release 1.3 is the released part at 1105.92 MHz, in place of release 1.2.
+Its release commit is RELEASE_COMMIT, the commit that adds its release
+notes. It mends two faults of release 1.2's RTL (plan review, section 4),
+as a functional ECO on release 1.2's database in `build/eco3/`
+(`make eco3`). No register, pin or latency changes, and `ID` still reads
+`0x44504402`. The two faults and their fixes are as follows.
+
+| Row | Fault in release 1.2 | Fix in release 1.3 |
+|---|---|---|
+| H1 | With two re-phasing syncs 109 to 111 cycles apart, `dout` stayed 0 between the two blank windows, where the specification (section 4) gives `y[c-82]`. | `output_stage` keeps the running window's remaining count (`running_count`, 7 bits) apart from the reloaded count, and the blank is the union of the windows. |
+| H2 | In the scan capture state (`scan_mode` 1, `scan_en` 0, where `clk_h` and `clk_q` take every `scan_clk` edge) `SWAP_PENDING` never ended after a swap, so table writes got SLVERR and a second swap was ignored. | In `correction_path` the `clk_q` edge that changes `active_bank` toggles `swap_flag`, `clk_h` takes it into `swap_flag_seen`, and the registered `swap_done` is their exclusive or. In the functional mode `SWAP_PENDING` therefore ends one `clk_h` cycle (two `clk_f` cycles) later than in release 1.2. |
+
+`eco/release_1_3.patch` applies after `eco/release_1_2.patch` to a copy of
+the RTL, bench and model in `build/eco3/src/` (`make eco3-src`), so `rtl/`
+and the bench stay release 1.0's and make still rebuilds releases 1.0 to
+1.2. The copy is synthesized with release 1.0's script, sign-off's
+equivalence check compares the release 1.2 layout with the new netlist,
+`eco/netlist_diff.py` finds the changed and new registers against the 1.2
+copy's netlist, and `eco/functional_eco.tcl` copies their cones into the
+layout, followed by a hold round. Figures come from ECO run eco3-r3 (ECO
+scripts of commit c0a0667) and its whole sign-off run (`runs/eco3.rst`)
+unless a row names another run.
+
+- Sign-off: `signoff run signoff/dpd_eco3.toml --record`: **SIGNOFF PASS**,
+  30 checks passed, with antenna, rebuilt, levels and record not applicable.
+  It wrote the `dpd_eco3` rows of `runs/signoff.csv`. `--release` on the
+  same database: **SIGNOFF PASS**, 31 checks passed, with antenna, rebuilt
+  and levels not applicable and the record compared (22 of 22 items)
+  (`runs/signoff-eco3-r3.txt`, `runs/signoff-eco3-release.txt`).
+- ECO: the netlist difference has 3 changed registers (`blank`,
+  `waiting_first`, `swap_done`), 9 new flops (`running_count[6:0]` on
+  `clk_f`, `swap_flag` on `clk_q`, `swap_flag_seen` on `clk_h`) and 86 cone
+  cells. Sign-off's equivalence check leaves `ii_low[23]` of engine 0
+  undecided again, so its cone (700 cells) is copied too and release 1.2's
+  copy of 243 cells is swept. Round 1 added 795 cells and removed 264 (the
+  old copy, 16 gates of the old next-state logic and 5 of release 1.0's hold
+  buffers), moved none and left 0 router violations. Round 2 put 7 BUFx2 on
+  5 endpoints and rerouted 12 nets. Runs eco3-r1 and eco3-r2 stopped in
+  round 1, on the `clk_q` root gate output that clocks `swap_flag` and on
+  chain 2 taking all seven counter flops (1.06% over the mean), and commit
+  c0a0667 fixed the script for both.
+- Frozen against release 1.2: ports, pins, pin order, outline, clock trees
+  and placement kept, with `except` only for the nine new flops and the 264
+  removed cells. Sign-off's equivalence check finds the layout equal to the
+  1.3 netlist (6 of 6).
+- Bench of the 1.3 copy (`make eco3-function`, `make eco3-coverage`, in
+  `make ci`): all twelve runs pass. Runs `phases` (pairs of re-phasing syncs
+  107 to 113 cycles apart, every `dout` cycle judged from the first blank to
+  the end of the second) and `registers` (two swaps in the scan capture
+  state, each with its sync, a `STATUS` read and a table write) fail on
+  exactly these cases against release 1.2's RTL. Faults
+  `blank_windows_joined` and `swap_done_on_second` of
+  `signoff/dpd_eco3.toml` put the two faults back, and the bench fails both
+  (11 of 11 with the nine of release 1.2). The mutant survivors are release
+  1.2's: survivor 4 is proved by `make formal`, since the copy's
+  `halfband_interpolator.sv` is unchanged, and survivor 5 on the 1.3 copy by
+  `make formal-1.3`, which `make formal-1.3-fails` shows to fail with a
+  reset of one `clk_q` edge.
+- Own checks on the release 1.3 database: all six pass and each fails on its
+  bad input (twelve `eco3-` targets). The clock report gives the new flops
+  at 373.4 to 375.7 ps (`running_count`, `clk_f` mean 363.5 ps), 432.8 ps
+  (`swap_flag`, `clk_q` mean 425.9 ps) and 434.0 ps (`swap_flag_seen`,
+  `clk_h` mean 432.7 ps) at SS.
+- Rebuild: none (release 2.1 above).
+
+The ECO's goals and the block's targets stand as follows, against release
+1.2 (run eco2-r2, with its insertion, spread and skew at FF from
+`grade-clock-report` of g1228-r1 on the same database). `make eco3-record`
+writes every slack item of both releases to `runs/eco3-slack.rst` and the
+worst paths of the changed logic to `runs/eco3-new-paths.txt`.
+
+| Target | Required | Release 1.3 | Release 1.2 | Run |
+|---|---|---|---|---|
+| Throughput | 1105.92 MSPS | 1106.2 MSPS | 1106.2 MSPS | sign-off bench, `+test=workload` |
+| Latency | at most 96 clk_f cycles, identical after every reset and sync | 82 in every run; gatesim 24 of 24 (synthesized and final netlists, three random starts and all ones) | 82 | sign-off bench and gatesim |
+| Setup, func, SS | +90 ps (ECO goal) | +100.11 ps (`dout[30]`); worst register path +126.63 ps | +100.35 ps; +126.63 ps | sign-off |
+| Setup, shift, SS | slack >= 0 | +4,414 ps | +4,416 ps | sign-off, `eco3-record` |
+| Hold, both modes, FF | +10 ps (ECO goal) | +12.01 ps | +12.01 ps | sign-off |
+| Hold, TT / SS | slack >= 0 | +19.06 / +32.95 ps | +19.06 / +32.95 ps | sign-off, `eco3-record` |
+| Output hold, FF | slack >= 0 | +29.81 ps | +29.65 ps | sign-off, `eco3-record` |
+| Pulse width, SS | slack >= 0 | +363.0 ps | +371.06 ps | sign-off, `eco3-record` |
+| Cells | about 50,000; at most 915 added and none moved (ECO goal) | 53,022 synthesized, 61,907 placed; 802 added, 264 removed, 0 moved | 53,064 synthesized, 61,369 placed | sign-off |
+| Cell area | at most 8,188.2 um2 (ECO goal) | 8,153.5 um2 (+0.78%) | 8,090.4 um2 | sign-off |
+| Power at the workload | at most 49.22 mW (ECO goal) | 48.85 mW (+0.24%, est.) | 48.74 mW | sign-off |
+| Static IR drop | 2% per rail | 1.01% (VSS 7.1 mV, VDD 0.95%, est.) | 1.01% | sign-off |
+| Insertion delay | 350 / 420 / 420 ps within 20 ps at SS | 363.5, 432.7, 425.9 ps (`aclk` 442.3 ps) at SS; 211.0, 252.7, 247.3 ps (`aclk` 260.4 ps) at FF | 362.9, 431.4, 423.7 ps at SS | `eco3-clock-report` |
+| Skew | 80 ps within a domain and at every crossing pair, both corners | spread 65.3 / 48.4 / 35.5 / 17.2 ps (`clk_f`, `clk_h`, `clk_q`, `aclk`) at SS; functional crossings (f/h, f/q, h/q) 71.2 / 35.9 / 34.2 ps at SS, 41.3 / 18.5 / 22.2 ps at FF | spread at most 65.1 ps at SS; crossings 70.8 / 31.1 / 35.9 ps at SS, 41.1 / 13.9 / 23.3 ps at FF | `eco3-clock-report` |
+| Scan | eight chains, longest within 1% of the mean, lockup latch at each change of tree | 6,246 flops in chains of 779, 779, 788, 783, 779, 779, 778 and 781 (0.93% over the mean of 780.8), 3 lockup latches, all shift in stitch order | 6,237 flops, longest 0.30% over the mean | `eco3-flow-check`, `eco3-scan-flush` |
+| SLVT share | at most 28% of cells | 4.2% | 4.2% | `eco3-vt-check` |
+| Routing | M1 to M7, clean | 0 router violations, DRC and LVS clean | the same | sign-off |
+| Hand-off SDC | sign-off's port slacks within 0.5 ps | within 0.05 ps | within 0.13 ps | `eco3-handoff-sdc-check` |
+| Liberty models | flat port slacks within 5 ps, output hold aside | within 4.79 ps | within 4.79 ps | `eco3-liberty-check` |
+| RTL coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | the same | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | the same | sign-off mutants |
+| Faults | each listed fault failed by the bench | 11 of 11 | 9 of 9 | sign-off faults |
+
+Closed in release 1.3: rows H1 and H2 of the plan review, each with its
+bench cases and its fault, and everything that release 1.2 closed, checked
+again on the ECO database by the whole sign-off run and the own checks.
+
+Open in release 1.3, besides release 1.2's list below:
+
+- `ii_low[23]` of engine 0 is still undecided by sign-off's equivalence
+  check against the older layout (undecided, not disproved), and its cone
+  is now a copy of 700 cells.
+- The worst pulse-width endpoint is now
+  `u_output_stage.u_sync_saturation_ack.stage1` (+363.0 ps at SS), whose
+  clock leaf took five of the new counter flops. Its clock slew of 47.6 ps
+  at TT is the largest of the block (limit 60 ps).
+- The specification does not state outright that a second re-phasing sync
+  starts its own window without cutting or stretching the first. It gives
+  no bound on how long `SWAP_PENDING` lasts in the scan capture state, and
+  gives the minimum reset lengths in `clk_f` and `aclk` cycles and in ns,
+  which mean little when every clock is `scan_clk`.
+- The new bench cases run with one seed and one phase for each distance.
+  Distances 108 and 112 fall in phase 0 and blank nothing, and no case of
+  two windows that just touch exists at a multiple of 4 (107 overlaps by
+  one cycle).
+- The log lines of both ECO scripts name the start as release 1.1 or 1.0,
+  whatever the start.
+- `make eco3` in a build made before commit c0a0667 needs
+  `-o build/eco2/round1/routed.odb`, because the script is a prerequisite
+  of release 1.2's round 1, whose result it does not change.
+
+## Release 2.0
+
+Release 2.0 is commit afc98de, the commit of its release rebuild. It was the
+1228.8 MHz grade of release 1.2: release 1.2's final layout under the
+grade's constraints, limits and sign-off configuration, which release 2.1
+keeps. Release 2.1 supersedes it as the released part of the grade, and
+since commit f359334 `make grade` builds the grade from release 1.3, so
+release 2.0 is rebuilt from afc98de. Its figures are those of run g1228-r1
+(`runs/g1228.rst`), which its release notes give.
+
+- Sign-off: `signoff run signoff/dpd_1228.toml --record`: **SIGNOFF PASS**;
+  `--release` on the same database: **SIGNOFF PASS**, `signoff/pending`
+  empty (`runs/signoff-g1228-r1.txt`, `runs/signoff-g1228-release.txt`). Its
+  `dpd_1228` rows of `runs/signoff.csv` have since been rewritten by
+  g1228-r2.
+- The first attempt, sign-off of release 1.2's database under the grade
+  (run g1228-r0), passed every timing check. Each path class moved by its
+  own window within 0.1 ps of its estimate, and none went below zero
+  (`make grade-path-classes` at afc98de; `runs/g1228-path-classes.txt` now
+  holds release 2.1's table).
+- Rebuild: run release-r6, one `make release NUM_CORES=8 SIGNOFF_JOBS=8`
+  from an empty build folder in a fresh clone of afc98de, took 3 h 24 min on
+  15 cores and passed 73 of 73 targets: SIGNOFF PASS under the release bars
+  for releases 1.0, 1.1, 1.2 and 2.0 with lock and record passed, the
+  sign-off figures of each equal to its recorded rows, every slack item
+  equal to the earlier runs', and the grade's database, netlist and views
+  equal to g1228-r1's (`runs/g1228.rst`, section 5;
+  `runs/signoff-release-r6.txt`, `runs/release-r6-times.tsv`).
 
 Closed in release 2.0: every sign-off check at the grade with nothing
 pending, every own check of the grade with its bad input, review rows G1 to
@@ -89,59 +263,34 @@ Open in release 2.0, besides release 1.2's list below:
 
 ## Release 1.2
 
-Release 1.2 is commit ae23be5, the commit of its release rebuild. Later
-commits change only records and documents, and scripts and make files in
-ways that leave its results alone (the grade's constraint suffix, the modes
-in a file of their own, scripts' opening paragraphs moved into the run
-records), which the release rebuild of release 2.0 compares. Its routed
-layout is drawn in `runs/layout.png` (M2 to M7). It adds `STATUS.SATURATED`
-(bit 8, RO/W1C) and reads `ID` as `0x44504402` (specification, section 8;
-interface specification, section 6). It is a functional ECO on release
-1.1's database in `build/eco2/` (`make eco2`): `eco/release_1_2.patch` is
-applied to a copy of the RTL, bench and model, the copy is synthesized with
-release 1.0's script, `eco/netlist_diff.py` finds the changed and new
-registers, and `eco/functional_eco.tcl` copies their cones into the layout,
-followed by a hold round. `rtl/` and the bench stay release 1.0's, so that
-make still rebuilds releases 1.0 and 1.1. Figures from ECO run eco2-r2
-(ECO scripts of commit 716c07f) and its whole sign-off run
-(`runs/eco2.rst`) unless a line names another run:
+Release 1.2 is commit ae23be5, the commit of its release rebuild. It adds
+`STATUS.SATURATED` (bit 8, RO/W1C) and reads `ID` as `0x44504402`
+(specification, section 8; interface specification, section 6). Release 1.3
+keeps that function and supersedes it as the released part at 1105.92 MHz.
+Its routed layout is drawn in `runs/layout.png` (M2 to M7). It is a
+functional ECO on release 1.1's database in `build/eco2/` (`make eco2`),
+made by the same steps as release 1.3. The ECO added 420 cells, removed 33
+and moved none. Commits up to afc98de change only records and documents,
+and scripts and make files in ways that leave its results alone, which the
+release rebuild of release 2.0 compares. Later commits add release 1.3
+beside it. The change of commit c0a0667 to the ECO script concerns only new
+flops on a root clock gate and chains over the cap, which release 1.2's ECO
+does not have. Its figures come from ECO run eco2-r2 (ECO scripts of commit
+716c07f) and its whole sign-off run (`runs/eco2.rst`), and release 1.3's
+table gives them beside release 1.3's.
 
 - Sign-off: `signoff run signoff/dpd_eco2.toml --record`: **SIGNOFF PASS**,
   which wrote the `dpd_eco2` rows of `runs/signoff.csv`; `--release` on the
   same database: **SIGNOFF PASS**, `signoff/pending` empty
   (`runs/signoff-eco2-r2.txt`, `runs/signoff-eco2-release.txt`).
-- Goals of the ECO: hold at least +10 ps in both modes (met, +12.01 ps at
-  FF); setup at least +90 ps (met, +100.35 ps at SS, at `dout[30]`); no
-  cell moved (met); cells added, area and power within the bounds that the
-  netlist difference needs (met: 420 cells added, 33 removed, none resized;
-  area 8,090.4 um2, +0.48%; power 48.74 mW, +0.12%); drop 1.01%; LEF
-  unchanged.
-- Frozen against release 1.1: ports, pins, pin order, outline, clock trees
-  and placement kept, with `except` only for the new flops on the trees and
-  the removed cells; logic is judged by sign-off's equivalence against the
-  1.2 synthesis and its RTL check against the 1.2 copy.
-- Bench of the 1.2 copy (`make eco2-function`, `make eco2-coverage`, in
-  `make ci`): all twelve runs pass with latency 82 and throughput 1106.2
-  MSPS, visibility 6 `aclk` cycles measured (bound 16), coverage 99.2% /
-  98.6%, mutants 28/30 (survivors 4 and 5, both proved equal by `make
-  formal`) and 20/20, the nine faults of the flag caught.
 - Own checks on the release 1.2 database: all six pass and each fails on
-  its bad input (twelve `eco2-` targets): floorplan (8 chains, 6,237 flops,
-  longest 0.30% over the mean), clock report (new flops within 50.7 ps of
-  every `clk_f` sink and 17.2 ps of every `aclk` sink at SS; crossing skew
-  70.8 / 31.1 / 35.9 ps), SLVT 4.2%, scan flush against release 1.2's stitch
-  order, hand-off SDC check (within 0.13 ps, limit 0.5 ps) and Liberty check
-  (4.79 ps, tolerance 5 ps).
-- Rebuild: `make release NUM_CORES=8 SIGNOFF_JOBS=8` rebuilds releases
-  1.0, 1.1 and 1.2, each with its views, its sign-off run under the release
-  bars and its own checks, side by side where they are independent. Run
-  release-r5, one such run from an empty build folder in a fresh clone of
-  ae23be5, took 2 h 55 min on 15 cores and passed 50 of 50 targets: SIGNOFF
-  PASS for each release with lock and record passed, every own check passed
-  and failed on its bad input, and the sign-off figures of all three
-  releases equal their recorded rows; the slack items, worst new paths and
-  clock reports of 1.2 equal eco2-r2's line for line (`runs/eco2.rst`,
-  section 6; `runs/signoff-release-r5.txt`, `runs/release-r5-times.tsv`).
+  its bad input (twelve `eco2-` targets).
+- Rebuild: run release-r5, one `make release NUM_CORES=8 SIGNOFF_JOBS=8`
+  from an empty build folder in a fresh clone of ae23be5, took 2 h 55 min on
+  15 cores and passed 50 of 50 targets, with SIGNOFF PASS for releases 1.0,
+  1.1 and 1.2 and their sign-off figures equal to the recorded rows
+  (`runs/eco2.rst`, section 6; `runs/signoff-release-r5.txt`,
+  `runs/release-r5-times.tsv`).
 
 Closed in release 1.2: `STATUS.SATURATED` as the specification states it,
 with review rows E1 to E8 each naming its test or run; everything that
@@ -155,9 +304,6 @@ Open in release 1.2, besides release 1.1's list below:
   synchronizer edge.
 - The set-and-clear case relies on the slave taking a read and a clear on
   the edge that raises its response, which is observed behaviour.
-- One multiplier bit (`ii_low[23]` of engine 0) got a copied cone of 243
-  cells because sign-off's equivalence check could not prove the 1.1 layout
-  equal to the 1.2 synthesis there (its equivalence is undecided, not disproved).
 - The ECO chose each new flop's clock leaf by the insertion of the leaf's
   registers before the ECO, without the new load: three `aclk` flops came
   out 10 ps later than their leaf's earlier mean, and the `aclk` spread rose
@@ -332,12 +478,17 @@ Open, none of them a sign-off item:
 
 ## State
 
-Release 2.0 is the current release: the 1228.8 MHz grade of release 1.2,
-release 1.2's layout signed off with `signoff/dpd_1228.toml` in
-`build/g1228/` (`runs/g1228.rst`). Release 1.2 is the current release at
-1105.92 MHz: the functional ECO that adds `STATUS.SATURATED`, on release
-1.1's database, built in `build/eco2/` by `make eco2` and signed off with
-`signoff/dpd_eco2.toml` (`runs/eco2.rst`).
+Release 2.1 is the current release at 1228.8 MHz: the grade of release
+1.3, release 1.3's layout signed off with `signoff/dpd_1228.toml` in
+`build/g1228/` (run g1228-r2). Release 1.3 is the current release at
+1105.92 MHz: the functional ECO that mends rows H1 and H2 of the plan
+review, on release 1.2's database, built in `build/eco3/` by `make eco3` and
+signed off with `signoff/dpd_eco3.toml` (`runs/eco3.rst`). Both carry the
+release commit RELEASE_COMMIT, and no whole `make release` from an empty
+folder was run for them. Releases 2.0 and 1.2 are superseded by them.
+Release 2.0 was the grade of release 1.2 (`runs/g1228.rst`), and release
+1.2 is the functional ECO that adds `STATUS.SATURATED` on release 1.1's
+database (`build/eco2/`, `signoff/dpd_eco2.toml`, `runs/eco2.rst`).
 Release 1.1 is the hold-margin ECO on release 1.0's database
 (`build/eco1/`, `signoff/dpd_eco1.toml`, `runs/eco1.rst`). The rest of this
 section and the targets table below describe release 1.0.
@@ -392,9 +543,9 @@ and OpenROAD-flow-scripts (`$FLOW_HOME`, with its asap7 platform), Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage through `signoff` (release 1.0's RTL and the release 1.2 copy), the grade's bench and its listed miss, the grade's limits check, the vector and four-state checks, the formal proofs, the flow through detailed placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: bench, mutants and coverage through `signoff` (release 1.0's RTL and the release 1.3 copy), the grade's bench and its listed miss, the grade's limits check, the vector and four-state checks, the formal proofs on release 1.0's RTL and on the 1.3 copy, the flow through detailed placement with its checks, and `signoff --early` on the placed database |
 | `make` or `make flow-route` | synthesis and every flow stage in `build/flow/` through the clock trees, shift-mode hold repair, routing, the hold ECO in func and in shift, fill and GDS, then the clock report at both corners |
-| `make signoff` | every release from a clean checkout (`scripts/run_releases.sh`): release 1.0's flow to GDS, the ECO of release 1.1, the ECO of release 1.2 and the 1228.8 MHz grade of release 2.0, each with its views, its whole sign-off run and its own checks (each own check with its bad input); each release's sign-off run, views and own checks go beside the next step; `build/checks/times.tsv` gives each target's time |
+| `make signoff` | every release from a clean checkout (`scripts/run_releases.sh`): release 1.0's flow to GDS, the ECOs of releases 1.1, 1.2 and 1.3 and the 1228.8 MHz grade of release 2.1, each with its views, its whole sign-off run and its own checks (each own check with its bad input); each release's sign-off run, views and own checks go beside the next step; `build/checks/times.tsv` gives each target's time |
 | `make release` | `make signoff` with sign-off's release bars (`signoff run --release`) |
 | `make signoff-1.0`, `make release-1.0` | release 1.0 alone: `make flow-route`, the views, the whole sign-off run and the own checks |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and a self-contained SDC for each mode in `build/flow/views/` |
@@ -407,10 +558,15 @@ and OpenROAD-flow-scripts (`$FLOW_HOME`, with its asap7 platform), Yosys with
 | `make eco2` | release 1.2 on a build of release 1.1: the patched copy in `build/eco2/src/`, its synthesis, sign-off's equivalence of release 1.1 against it, the netlist difference, the functional ECO round, sign-off's parasitics and slack of it, the hold round, fill and GDS |
 | `make eco2-signoff`, `make eco2-release` | `make eco2`, its views, `signoff run signoff/dpd_eco2.toml` (with the release bars) and the own checks on the release 1.2 database |
 | `make eco2-views`, `make eco2-own-checks`, `make eco2-record` | the release 1.2 views in `build/eco2/views/`; the own checks alone; the slack items against release 1.1 and the worst paths of the changed logic |
-| `make eco2-function`, `make eco2-coverage` | bench and mutants, and coverage, of the release 1.2 copy through `signoff/dpd_eco2.toml` (in `make ci`) |
-| `make grade` | release 2.0 on a build of release 1.2: the grade's design description and a copy of release 1.2's database, netlist, DEF, GDS and chain reports in `build/g1228/` |
+| `make eco2-function`, `make eco2-coverage` | bench and mutants, and coverage, of the release 1.2 copy through `signoff/dpd_eco2.toml` |
+| `make eco3` | release 1.3 on a build of release 1.2: the copy in `build/eco3/src/` with both patches, its synthesis, sign-off's equivalence of release 1.2 against it, the netlist difference, the functional ECO round, sign-off's parasitics and slack of it, the hold round, fill and GDS |
+| `make eco3-signoff`, `make eco3-release` | `make eco3`, its views, `signoff run signoff/dpd_eco3.toml` (with the release bars) and the own checks on the release 1.3 database |
+| `make eco3-views`, `make eco3-own-checks`, `make eco3-record` | the release 1.3 views in `build/eco3/views/`; the own checks alone; the slack items against release 1.2 and the worst paths of the changed logic |
+| `make eco3-function`, `make eco3-coverage` | bench and mutants, and coverage, of the release 1.3 copy through `signoff/dpd_eco3.toml` (in `make ci`) |
+| `make formal-1.3`, `make formal-1.3-fails` | the proofs of mutants 4 and 5 held to the 1.3 copy, and the proof of mutant 5 with a reset of one clk_q edge, which must fail (both in `make ci`) |
+| `make grade` | release 2.1 on a build of release 1.3: the grade's design description and a copy of release 1.3's database, netlist, DEF, GDS and chain reports in `build/g1228/` |
 | `make grade-signoff`, `make grade-release` | `make grade`, its views, `signoff run signoff/dpd_1228.toml` (with the release bars) and the own checks of the grade |
-| `make grade-views`, `make grade-own-checks`, `make grade-record`, `make grade-path-classes`, `make grade-layout-image` | the grade's views in `build/g1228/views/`; its own checks alone; the slack items and limits against release 1.2 and the locked file; the path classes at both rates; the floorplan picture, each copied to `runs/` |
+| `make grade-views`, `make grade-own-checks`, `make grade-record`, `make grade-path-classes`, `make grade-layout-image` | the grade's views in `build/g1228/views/`; its own checks alone; the slack items and limits against release 1.3 and the locked file; the path classes at both rates; the floorplan picture, each copied to `runs/` |
 | `make grade-bench`, `make grade-bench-saturation-812` | the bench of the grade through `signoff/dpd_1228.toml`, and the listed miss of its saturation run at 812 ps (both in `make ci`) |
 
 `build/` is a link to a folder outside the checkout, or a plain folder. A
@@ -427,11 +583,15 @@ database (`eco-flow-check`, `eco-clock-report`, `eco-vt-check`,
 against release 1.0's stitch order. The `eco2-` targets do the same on the
 release 1.2 database, whose scan flush traces release 1.2's stitch order
 (the new flops stitched in) and whose clock report gives each new flop's
-insertion and crossing pairs on a line of its own.
-The `grade-` targets run them on the grade's database with the grade's
+insertion and crossing pairs on a line of its own. The `eco3-` targets do
+the same on the release 1.3 database, against release 1.3's stitch order
+and with its nine new flops on lines of their own.
+The `grade-` targets run them on the release 2.1 database with the grade's
 constraints (`grade-flow-check`, `grade-clock-report`, `grade-vt-check`,
 `grade-scan-flush`, `grade-handoff-sdc-check`, `grade-liberty-check`, each
-with its twin), and add the checks of the table's last four rows.
+with its twin), and add the checks of the table's last four rows: latency
+and four-state simulation of the 1.3 copy, the limits, and the LEF against
+release 1.3's.
 
 | Check | Target | Bad input |
 |---|---|---|
@@ -441,13 +601,14 @@ with its twin), and add the checks of the table's last four rows.
 | Core and die 2:1, starting utilization, macro and pin places, chains balanced with a lockup latch at each change of tree (`scripts/check_floorplan.tcl`) | `flow-check` | a turned RAM, a pin on the wrong edge and a die grown 3.24 um (`flow-check-case`) |
 | No control output unknown after reset, in four-state simulation | `xprop` | the same run without a reset (`xprop-fault`) |
 | Mutants 4 and 5 equal to the RTL, by yosys and SymbiYosys (`tests/formal/`) | `formal` | bit 3 instead of bit 1, and a reset of one clk_q edge (`formal-fails`) |
+| Mutant 4's interpolator unchanged in the 1.3 copy, and mutant 5 equal to the 1.3 copy's correction path at the minimum reset length (`tests/formal/formal_1_3.mk`) | `formal-1.3` | a reset of one clk_q edge (`formal-1.3-fails`) |
 | Hand-off SDCs, read with no project procedures, give sign-off's worst port slacks within 0.5 ps, both modes and corners (`scripts/check_handoff_sdc.tcl`) | `handoff-sdc-check` | a din budget moved by 20 ps (`handoff-sdc-check-fails`) |
 | Each Liberty model in a wrapper gives the flat port slacks within 5 ps, output hold aside (`scripts/check_liberty_model.tcl`) | `liberty-check` | a din setup arc moved by 30 ps (`liberty-check-fails`) |
 | Latency unchanged across reset-to-sync timings on the final netlist | bench run `bypass` on the netlists, in sign-off's gatesim | the older route-t1 netlist, which it failed |
 | Latency of exactly 82 cycles on the final netlist at the grade's bench clock, at three reset-to-sync timings that stretch the divider differently, without delays (`scripts/latency_sim.py`) | `grade-latency-sim` | a netlist with a register added on every `dout` bit (`grade-latency-sim-fails`) |
-| No control output unknown after reset, on the 1.2 copy at the grade's bench clock | `grade-xprop` | the same run without a reset (`grade-xprop-fault`) |
+| No control output unknown after reset, on the 1.3 copy at the grade's bench clock | `grade-xprop` | the same run without a reset (`grade-xprop-fault`) |
 | The grade's limits equal the locked limits but for the grade's nine figures, each held to its rule (`grade/compare_limits.py`) | `grade-limits-diff` | a drop limit of 2.5% (`grade-limits-diff-fails`) |
-| The grade's LEF equals release 1.2's: outline, pins, pin order, obstructions (`grade/compare_lef.py`) | `grade-lef-check` | a pin moved by 0.144 um (`grade-lef-check-fails`) |
+| The grade's LEF equals release 1.3's: outline, pins, pin order, obstructions (`grade/compare_lef.py`) | `grade-lef-check` | a pin moved by 0.144 um (`grade-lef-check-fails`) |
 
 ## Documents
 
@@ -455,16 +616,17 @@ The documents in `doc/` are written as datasheets in reStructuredText: the
 specification (design, data path arithmetic, clocks, modes and scan chains,
 latency, floorplan and placement of the units, design freeze), the interface
 specification (ports, registers and the outcome of colliding requests), the
-plan review (faults found in the plan and in the signed-off block, and their
-tests), the integration notes (pins, clocks, chain alignment, constraints,
-scan, power, margins, figures that rest on the RAM models, hand-off views,
-changes for the top in releases 1.1, 1.2 and 2.0) and the closure document
-(the known risks against the closure run, power by unit and domain), and the
-release notes of releases 1.0, 1.1, 1.2 and 2.0. The specification's
-section 9 gives the 1228.8 MHz grade. `runs/` holds the table of flow runs with a
-record of each run that decided something (the release 1.1 ECO runs in
-`runs/eco1.rst`, the release 1.2 ECO runs in `runs/eco2.rst`, the grade's
-runs in `runs/g1228.rst`), the worst-path excerpts, pictures, pin map and
-power breakdown of the closure run, `runs/signoff.csv` the figures of the
-recorded sign-off run, and `signoff/pending` every open sign-off item with
-its figure.
+plan review (faults found in the plan, in the signed-off block and, in its
+section 4, in release 1.2, and their tests), the integration notes (pins,
+clocks, chain alignment, constraints, scan, power, margins, figures that
+rest on the RAM models, hand-off views, changes for the top in releases 1.1,
+1.2, 2.0, 1.3 and 2.1) and the closure document (the known risks against the
+closure run, power by unit and domain), and the release notes of releases
+1.0, 1.1, 1.2, 1.3, 2.0 and 2.1. The specification's section 9 gives the
+1228.8 MHz grade. `runs/` holds the table of flow runs with a record of each
+run that decided something (the release 1.1 ECO runs in `runs/eco1.rst`, the
+release 1.2 ECO runs in `runs/eco2.rst`, the release 1.3 ECO runs in
+`runs/eco3.rst`, the grade's runs in `runs/g1228.rst`), the worst-path
+excerpts, pictures, pin map and power breakdown of the closure run,
+`runs/signoff.csv` the figures of the recorded sign-off run, and
+`signoff/pending` every open sign-off item with its figure.
