@@ -24,7 +24,7 @@ cell are kept, which sign-off's frozen check confirms against the release
 RTL and bench changes are one patch that make applies to a copy after
 release 1.2's patch, so ``rtl/`` and the bench stay release 1.0's. The
 figures come from ECO run eco3-r3 (ECO scripts of commit c0a0667) and its
-whole sign-off run (``runs/eco3.rst``). The release commit is RELEASE_COMMIT,
+whole sign-off run (``runs/eco3.rst``). The release commit is 5df2350,
 the commit that adds these release notes.
 
 The release is summarized below.

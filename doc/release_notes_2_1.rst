@@ -18,7 +18,7 @@ met every check at the grade without a change, so the grade's database is
 release 1.3's. Release 2.1 supersedes release 2.0 as the released part of
 the grade. The figures come from run g1228-r2, the whole sign-off run of the
 grade on release 1.3's database of eco3-r3. The release commit is
-RELEASE_COMMIT, the commit that adds these release notes.
+5df2350, the commit that adds these release notes.
 
 The release is summarized below.
 
@@ -26,7 +26,7 @@ The release is summarized below.
 Item                   Release 2.1
 =====================  =========================================================
 Design                 ``dpd``, flat, ASAP7, seven RAM macros (as release 1.0)
-Start                  release 1.3 (commit RELEASE_COMMIT, layout of eco3-r3)
+Start                  release 1.3 (commit 5df2350, layout of eco3-r3)
 Change                 none to cells, wires or pins; constraints
                        ``constraints/func_1228.sdc`` and
                        ``constraints/shift_1228.sdc`` and limits

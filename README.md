@@ -16,8 +16,9 @@ scan chains.
 ## Release 2.1
 
 Release 2.1 is the 1228.8 MHz grade of release 1.3 and the released part of
-the grade, in place of release 2.0. Its release commit is RELEASE_COMMIT,
-the commit that adds its release notes. It has release 1.3's function (`ID`
+the grade, in place of release 2.0. Its release commit is 5df2350,
+the commit that adds its release notes; later commits change only the
+README and records. It has release 1.3's function (`ID`
 `0x44504402`), pins, LEF and latency (82 `clk_f` cycles), with `clk_f` at
 1228.8 MHz, `clk_h` at 614.4 MHz and `clk_q` at 307.2 MHz (specification,
 section 9; interface specification, section 7). The grade's constraints
@@ -94,8 +95,9 @@ Open in release 2.1, besides release 1.3's list below:
 ## Release 1.3
 
 Release 1.3 is the released part at 1105.92 MHz, in place of release 1.2.
-Its release commit is RELEASE_COMMIT, the commit that adds its release
-notes. It mends two faults of release 1.2's RTL (plan review, section 4),
+Its release commit is 5df2350, the commit that adds its release
+notes; later commits change only the README and records. It mends two
+faults of release 1.2's RTL (plan review, section 4),
 as a functional ECO on release 1.2's database in `build/eco3/`
 (`make eco3`). No register, pin or latency changes, and `ID` still reads
 `0x44504402`. The two faults and their fixes are as follows.
@@ -484,7 +486,7 @@ Release 2.1 is the current release at 1228.8 MHz: the grade of release
 1105.92 MHz: the functional ECO that mends rows H1 and H2 of the plan
 review, on release 1.2's database, built in `build/eco3/` by `make eco3` and
 signed off with `signoff/dpd_eco3.toml` (`runs/eco3.rst`). Both carry the
-release commit RELEASE_COMMIT, and no whole `make release` from an empty
+release commit 5df2350, and no whole `make release` from an empty
 folder was run for them. Releases 2.0 and 1.2 are superseded by them.
 Release 2.0 was the grade of release 1.2 (`runs/g1228.rst`), and release
 1.2 is the functional ECO that adds `STATUS.SATURATED` on release 1.1's
