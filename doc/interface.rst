@@ -158,35 +158,37 @@ from ``n`` on. A capture cut by ``rst_n`` keeps the entries taken 16 or more
 The slave takes one request at a time. The outcome wherever requests can meet
 on one address or resource is given below.
 
-======================================================================  ==================================================
-Case                                                                    Outcome
-======================================================================  ==================================================
-read and write presented in the same cycle                              the write is taken first, also when the read has
-                                                                        waited, so a read waits while writes follow back
-                                                                        to back
-two table halves                                                        lower then matching upper writes the word; any
-                                                                        other order answers the upper half with SLVERR
-table write while a swap is pending                                     SLVERR, nothing written, staging unchanged
-COMMAND.SWAP while a swap is pending                                    OKAY, no further swap; pending lasts from the
-                                                                        command until every engine reads the new bank
-COMMAND.CAPTURE while a capture is pending                              OKAY, no effect on the running capture
-capture read while CAPTURE_PENDING                                      SLVERR
-CONTROL or NCO_FREQ written twice before a sync                         the last value acts
-transfer to the datapath while ``rst_n`` is applied                     SLVERR, no effect
-transfer in flight when ``rst_n`` falls                                 OKAY if the datapath side took it before the reset
-                                                                        (a table word is written, a register copy is then
-                                                                        cleared); otherwise SLVERR, and a table word may
-                                                                        or may not have been written
-capture read while ``rst_n`` is applied, or in flight when it falls     as a transfer to the datapath (SLVERR and 0, or
-                                                                        the record data if the datapath side took it
-                                                                        before the reset)
-transfer in flight when ``aresetn`` falls                               completes in the datapath or has no effect; no
-                                                                        response
-access in the first cycle after ``aresetn`` ends                        waits for ready, then completes normally
-transfer to the datapath within 8 ``aclk`` cycles after ``rst_n`` ends  SLVERR with no effect, or completes normally; from
-                                                                        the 8th cycle on it completes normally
-register access in the first cycle after ``rst_n`` ends                 completes normally
-======================================================================  ==================================================
+==========================================================================================  ==================================================
+Case                                                                                        Outcome
+==========================================================================================  ==================================================
+read and write presented in the same cycle                                                  the write is taken first, also when the read has
+                                                                                            waited, so a read waits while writes follow back
+                                                                                            to back
+two table halves                                                                            lower then matching upper writes the word; any
+                                                                                            other order answers the upper half with SLVERR
+table write while a swap is pending                                                         SLVERR, nothing written, staging unchanged
+COMMAND.SWAP while a swap is pending                                                        OKAY, no further swap; pending lasts from the
+                                                                                            command until every engine reads the new bank
+COMMAND.CAPTURE while a capture is pending                                                  OKAY, no effect on the running capture
+capture read while CAPTURE_PENDING                                                          SLVERR
+CONTROL or NCO_FREQ written twice before a sync                                             the last value acts
+transfer to the datapath while ``rst_n`` is applied                                         SLVERR, no effect
+transfer in flight when ``rst_n`` falls                                                     OKAY if the datapath side took it before the reset
+                                                                                            (a table word is written, a register copy is then
+                                                                                            cleared); otherwise SLVERR, and a table word may
+                                                                                            or may not have been written
+capture read while ``rst_n`` is applied, or in flight when it falls                         as a transfer to the datapath (SLVERR and 0, or
+                                                                                            the record data if the datapath side took it
+                                                                                            before the reset)
+transfer in flight when ``aresetn`` falls                                                   completes in the datapath or has no effect; no
+                                                                                            response
+access in the first cycle after ``aresetn`` ends                                            waits for ready, then completes normally
+transfer to the datapath within 8 ``aclk`` cycles after ``rst_n`` ends                      SLVERR with no effect, or completes normally; from
+                                                                                            the 8th cycle on it completes normally
+capture read within 8 ``aclk`` cycles after ``rst_n`` ends                                  SLVERR and 0, or completes normally; from the 8th
+                                                                                            cycle on it completes normally
+register access that stays in the ``aclk`` domain, in the first cycle after ``rst_n`` ends  completes normally
+==========================================================================================  ==================================================
 
 6 Release 1.2
 =============
