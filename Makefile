@@ -125,7 +125,7 @@ CONFIG       := signoff/dpd.toml
 XPROP_BUILD  := build/xprop
 SIM_MODELS   := $(wildcard models/*.sv)
 
-.PHONY: bench mutants coverage function vectors-check xprop xprop-fault layout-image layout-image-placed ci
+.PHONY: bench mutants coverage capture-status faults function vectors-check xprop xprop-fault layout-image layout-image-placed ci
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
@@ -135,6 +135,22 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_JOBS)
+
+# STATUS through two captures, read at the ports (tests/capture/)
+CAPTURE_BUILD := build/capture
+
+$(CAPTURE_BUILD)/sim: $(RTL_FILES) $(SIM_MODELS) tests/capture/capture_status_tb.sv
+	@mkdir -p $(CAPTURE_BUILD)
+	iverilog -g2012 -o $@ -s capture_status_tb $(SIM_MODELS) $(RTL_FILES) tests/capture/capture_status_tb.sv
+
+capture-status: $(CAPTURE_BUILD)/sim
+	vvp -n $< | tee $(CAPTURE_BUILD)/capture_status.log
+	grep -q "^CAPTURE STATUS PASS" $(CAPTURE_BUILD)/capture_status.log
+
+# Sign-off's faults check of signoff/dpd.toml: each fault planted in a copy of
+# the project must fail the test it names
+faults:
+	$(SIGNOFF) run $(CONFIG) --only faults --out build/signoff/faults -j $(SIGNOFF_JOBS)
 
 # The committed vectors must be what the model gives now
 vectors-check:
@@ -257,7 +273,7 @@ release:
 # release 1.3 copy, the bench of the 1228.8 MHz grade, the own checks, then
 # the flow through detailed placement with its checks and sign-off's early
 # run
-CI_CHECKS := function coverage eco3-function eco3-coverage grade-bench grade-bench-saturation-812 \
+CI_CHECKS := function capture-status faults coverage eco3-function eco3-capture-status eco3-coverage grade-bench grade-bench-saturation-812 \
              grade-limits-diff grade-limits-diff-fails vectors-check xprop xprop-fault formal formal-fails \
              formal-1.3 formal-1.3-fails \
              flow-place flow-check-case flow-stage-faults flow-early

@@ -14,8 +14,9 @@ concrete cases through it. The table below keeps each fault that was shown
 with a failing case, its severity, the fix now in the specification and the
 test or run that covers it. Bench runs are named as the testbench names them
 (``+test=NAME``). Rows R12 and R13 come from a second review of the plan, R14 from the
-testbench, R15 from the mutant check of sign-off, and R16 to R19 from a
-reading of the signed-off block as an integrator takes it.
+testbench, R15 from the mutant check of sign-off, R16 to R19 from a
+reading of the signed-off block as an integrator takes it, and R20 from a
+one-line fault of the RTL that no test caught.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +213,24 @@ reading of the signed-off block as an integrator takes it.
      - The func ECO round drives each ``dout`` or ``sync_out`` port with less
        than 100 ps of setup from its register through a cell of its own.
      - Sign-off of flow-r10: setup +99.9 ps in func at the slow corner.
+   * - R20
+     - ``CAPTURE_DONE`` set in every cycle of a running capture, instead of
+       once its output record is complete, passed every bench run: run
+       ``capture`` reads ``STATUS`` once while the capture runs, 8 samples
+       after its sync, before the bit could show there, and next after the
+       capture has completed.
+     - low
+     - No change to the RTL, which sets the bit once the output record is
+       complete. The bench is a locked file, so the test is the project's
+       own: ``STATUS`` read back to back through two captures at the ports
+       (``CAPTURE_PENDING`` set until the last output sample leaves ``dout``,
+       ``CAPTURE_DONE`` clear from the bound after the sync until then, never
+       both clear, ``CAPTURE_DONE`` alone from the bound after the last
+       sample).
+     - ``make capture-status`` on release 1.0's RTL and
+       ``make eco3-capture-status`` on the 1.3 copy (61 reads while each
+       capture runs); fault ``capture_done_early`` in
+       ``signoff/dpd.toml``, which fails it (``make faults``, 100 misses).
 
 2 Findings on release 1.2
 =========================

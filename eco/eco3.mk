@@ -15,7 +15,7 @@ ECO3_CONFIG := signoff/dpd_eco3.toml
 # The parts of the project that the patch may touch
 ECO3_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv tb/*.py) model/dpd_model.py design.json $(ECO2_PATCH)
 
-.PHONY: eco3-src eco3-bench eco3-mutants eco3-coverage eco3-function
+.PHONY: eco3-src eco3-bench eco3-mutants eco3-coverage eco3-function eco3-capture-status
 
 # The copy is made afresh and then synchronized by content, so that a file
 # that the new patch leaves as it was keeps its date and what is built from
@@ -49,6 +49,15 @@ eco3-coverage: $(ECO3_DESIGN)
 
 eco3-function: $(ECO3_DESIGN)
 	$(SIGNOFF) run $(ECO3_CONFIG) --only lock,design,bench,mutants --out build/signoff/eco3-ci -j $(SIGNOFF_JOBS)
+
+# STATUS through two captures, read at the ports, on the 1.3 copy
+# (tests/capture/, as capture-status runs it on rtl/)
+eco3-capture-status: $(ECO3_DESIGN) $(SIM_MODELS) tests/capture/capture_status_tb.sv
+	@mkdir -p $(ECO3_BUILD)/capture
+	iverilog -g2012 -o $(ECO3_BUILD)/capture/sim -s capture_status_tb $(SIM_MODELS) \
+	    $$(jq -r '.files[]' $(ECO3_DESIGN)) tests/capture/capture_status_tb.sv
+	vvp -n $(ECO3_BUILD)/capture/sim | tee $(ECO3_BUILD)/capture/capture_status.log
+	grep -q "^CAPTURE STATUS PASS" $(ECO3_BUILD)/capture/capture_status.log
 
 # ============================================================================
 # Synthesis of the 1.3 copy and the netlist difference

@@ -18,3 +18,18 @@ flow = "build/flow"
 synth = "$flow/synth.v"
 odb   = "$flow/final.odb"
 gds   = "$flow/final.gds"
+
+# ============================================================================
+# Faults of release 1.0's RTL
+# ============================================================================
+
+# Each is planted in rtl/ of the copy, and the test named must fail
+
+# CAPTURE_DONE is set in every cycle of a running capture instead of once its
+# output record is complete; STATUS read through the capture shows it
+[[fault]]
+name    = "capture_done_early"
+patch   = "eco/faults/capture_done_early.patch"
+build   = "rm -rf build/capture"
+command = "make capture-status"
+says    = "CAPTURE STATUS FAIL"

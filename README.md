@@ -495,6 +495,17 @@ Release 1.1 is the hold-margin ECO on release 1.0's database
 (`build/eco1/`, `signoff/dpd_eco1.toml`, `runs/eco1.rst`). The rest of this
 section and the targets table below describe release 1.0.
 
+The bench, a locked file, reads `STATUS` only once while a capture runs, 8
+samples after its sync and before a `CAPTURE_DONE` set too early could show
+there, so a fault that sets `CAPTURE_DONE` in every cycle of a running
+capture passed every bench run. After the release commit, the project's own test
+`tests/capture/capture_status_tb.sv` reads `STATUS` back to back through two
+captures, on release 1.0's RTL (`make capture-status`) and on the 1.3 copy
+(`make eco3-capture-status`), and fails that fault, which
+`signoff/dpd.toml` lists as `capture_done_early` (`make faults`). No RTL
+and no figure changed; the whole sign-off runs of the releases were made
+before the fault was listed and did not run it.
+
 flow-r10 is the closure run. It has a 2:1 die, eight scan chains of equal
 length with lockup latches, and a hold ECO in both modes (`runs/flow-r9.rst`).
 Its first whole sign-off run passed every check but the record, whose
@@ -545,7 +556,7 @@ and OpenROAD-flow-scripts (`$FLOW_HOME`, with its asap7 platform), Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage through `signoff` (release 1.0's RTL and the release 1.3 copy), the grade's bench and its listed miss, the grade's limits check, the vector and four-state checks, the formal proofs on release 1.0's RTL and on the 1.3 copy, the flow through detailed placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: bench, mutants and coverage through `signoff` (release 1.0's RTL and the release 1.3 copy), the capture status test on both and sign-off's faults check of `signoff/dpd.toml`, the grade's bench and its listed miss, the grade's limits check, the vector and four-state checks, the formal proofs on release 1.0's RTL and on the 1.3 copy, the flow through detailed placement with its checks, and `signoff --early` on the placed database |
 | `make` or `make flow-route` | synthesis and every flow stage in `build/flow/` through the clock trees, shift-mode hold repair, routing, the hold ECO in func and in shift, fill and GDS, then the clock report at both corners |
 | `make signoff` | every release from a clean checkout (`scripts/run_releases.sh`): release 1.0's flow to GDS, the ECOs of releases 1.1, 1.2 and 1.3 and the 1228.8 MHz grade of release 2.1, each with its views, its whole sign-off run and its own checks (each own check with its bad input); each release's sign-off run, views and own checks go beside the next step; `build/checks/times.tsv` gives each target's time |
 | `make release` | `make signoff` with sign-off's release bars (`signoff run --release`) |
@@ -554,6 +565,8 @@ and OpenROAD-flow-scripts (`$FLOW_HOME`, with its asap7 platform), Yosys with
 | `make own-checks` | the own checks alone on an existing build and its sign-off run (`SIGNOFF_OUT`) |
 | `make path-report unit-images power-breakdown pin-map handoff-report` | worst-path excerpts, the placement and congestion pictures, power by unit and clock domain, the pin map and the hand-off SDC check tables of a build, copied to `runs/` |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
+| `make capture-status`, `make eco3-capture-status` | STATUS read back to back through two captures at the ports of release 1.0's RTL and of the release 1.3 copy (`tests/capture/`, both in `make ci`) |
+| `make faults` | sign-off's faults check of `signoff/dpd.toml`: fault `capture_done_early` planted in a copy of the project must fail `make capture-status` (in `make ci`) |
 | `make eco-signoff` | release 1.1: `make flow-route`, sign-off's parasitics and slack of release 1.0, the hold-margin ECO's two rounds in `build/eco1/`, its views, `signoff run signoff/dpd_eco1.toml` and the own checks on the ECO database |
 | `make eco-release` | `make eco-signoff` with sign-off's release bars |
 | `make eco-views`, `make eco-own-checks` | the release 1.1 views in `build/eco1/views/`, and the own checks alone on the ECO database and its sign-off run |
@@ -602,6 +615,7 @@ release 1.3's.
 | Scan shift through all eight chains of the final netlist, and each chain's order against the stitch report (`scripts/scan_flush.py`) | `scan-flush` | a chain with a skipped flop, two crossed chains, two exchanged flops (`scan-flush-fails`) |
 | Core and die 2:1, starting utilization, macro and pin places, chains balanced with a lockup latch at each change of tree (`scripts/check_floorplan.tcl`) | `flow-check` | a turned RAM, a pin on the wrong edge and a die grown 3.24 um (`flow-check-case`) |
 | No control output unknown after reset, in four-state simulation | `xprop` | the same run without a reset (`xprop-fault`) |
+| CAPTURE_PENDING set from each arm until the capture's last output sample leaves `dout`, CAPTURE_DONE clear from 80 clk_f plus 4 aclk cycles after its sync sample until then, never both clear, and CAPTURE_DONE alone from 80 clk_f plus 4 aclk cycles after that sample; two captures, STATUS read back to back at the ports (`tests/capture/capture_status_tb.sv`) | `capture-status`, `eco3-capture-status` | fault `capture_done_early` (CAPTURE_DONE set in every cycle of a running capture), planted by sign-off's faults check (`make faults`) |
 | Mutants 4 and 5 equal to the RTL, by yosys and SymbiYosys (`tests/formal/`) | `formal` | bit 3 instead of bit 1, and a reset of one clk_q edge (`formal-fails`) |
 | Mutant 4's interpolator unchanged in the 1.3 copy, and mutant 5 equal to the 1.3 copy's correction path at the minimum reset length (`tests/formal/formal_1_3.mk`) | `formal-1.3` | a reset of one clk_q edge (`formal-1.3-fails`) |
 | Hand-off SDCs, read with no project procedures, give sign-off's worst port slacks within 0.5 ps, both modes and corners (`scripts/check_handoff_sdc.tcl`) | `handoff-sdc-check` | a din budget moved by 20 ps (`handoff-sdc-check-fails`) |
